@@ -49,6 +49,7 @@ SLICE_CORNER_ENV = $(SLICE_ENV) LIBERTY_SLOW='$(SLICE_LIBERTY_slow)' LIBERTY_FAS
 	CLOCK_MAX_SLEW=$(SLICE_CLOCK_MAX_SLEW) CLOCK_MAX_SKEW=$(SLICE_CLOCK_MAX_SKEW) \
 	CLOCK_MEMORY_BUFFER=$(SLICE_CLOCK_MEMORY_BUFFER) CLOCK_MEMORY_BUFFER_OFFSET=$(SLICE_CLOCK_MEMORY_BUFFER_OFFSET) \
 	CLOCK_MEMORY_WIDE_BUFFER=$(SLICE_CLOCK_MEMORY_WIDE_BUFFER) CLOCK_FEED_BUFFER=$(SLICE_CLOCK_FEED_BUFFER) \
+	CLOCK_SIZES='$(SLICE_CLOCK_SIZES)' CLOCK_SIZING_SLEW=$(SLICE_CLOCK_SIZING_SLEW) \
 	MEMORY_STRIP=$(SLICE_MEMORY_STRIP) MEMORY_STRIP_LAYERS='$(SLICE_MEMORY_STRIP_LAYERS)' \
 	MEMORY_STRIP_CLEARANCE=$(SLICE_MEMORY_STRIP_CLEARANCE) \
 	SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) REPORTS=$(SLICE_DIR)/reports \
@@ -107,7 +108,7 @@ $(SLICE_DIR)/3_3_place.odb: $(SLICE_DIR)/3_2_resize.odb flow/common/detail_place
 		REPORTS=$(SLICE_DIR)/reports)
 
 # clock tree
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_3_place.odb flow/common/cts.tcl $(SLICE_CORNERS)
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_3_place.odb flow/common/cts.tcl flow/common/clock_sizing.tcl $(SLICE_CORNERS)
 	$(call layout,flow/common/cts.tcl,$(SLICE_DIR)/logs/4_cts.log,$(SLICE_CORNER_ENV) INPUT_DB=$<)
 
 # routing
@@ -149,7 +150,7 @@ $(SLICE_DIR)/abstract/views.sdc: $(SLICE_SDC)
 $(SLICE_DIR)/abstract/bfe_slice_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/abstract/views.sdc flow/common/abstract.tcl
 	$(call layout,flow/common/abstract.tcl,$(SLICE_DIR)/logs/7_abstract_$*.log,$(SLICE_ENV) INPUT_DB=$< \
 		LIBERTY='$(SLICE_LIBERTY_$*)' SIGNOFF_ROLE=$* SIGNOFF_MODE=func SDC=$(SLICE_DIR)/abstract/views.sdc \
-		CORNER=$* VIEW=$@)
+		CLOCK_TREE_BUILT=1 SPEF=$(SLICE_DIR)/6_final.spef CORNER=$* VIEW=$@)
 
 $(SLICE_DIR)/abstract/bfe_slice.lef: $(SLICE_DIR)/6_final.odb flow/common/abstract.tcl
 	$(call layout,flow/common/abstract.tcl,$(SLICE_DIR)/logs/7_abstract_lef.log,$(SLICE_ENV) INPUT_DB=$< \
@@ -182,8 +183,10 @@ slice-clocks: $(SLICE_DIR)/6_final.odb scripts/check_clocks.py scripts/check_clo
 		--slew-limit $(SLICE_CLOCK_LIMITS)
 
 # floorplan and scan targets
-slice-check: $(SLICE_DIR)/3_3_place.odb
-	python3 scripts/check_floorplan.py --def $(SLICE_DIR)/3_3_place.def --targets flow/slice/targets.json \
+SLICE_CHECK_STAGE ?= 3_3_place
+
+slice-check: $(SLICE_DIR)/$(SLICE_CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(SLICE_DIR)/$(SLICE_CHECK_STAGE).def --targets flow/slice/targets.json \
 		--settings flow/slice/config.mk --lef $(KIT_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
 # constraints and taps before routing

@@ -155,6 +155,7 @@ dict for {memory pins} $memories {
 # time the ports against the built tree
 set ::clock_tree_built 1
 read_constraints
+source [file dirname [info script]]/clock_sizing.tcl
 estimate_parasitics -placement
 
 # repair setup, then hold at both corners

@@ -44,6 +44,10 @@ SLICE_CLOCK_MEMORY_BUFFER = BUFx8_ASAP7_75t_L
 SLICE_CLOCK_MEMORY_WIDE_BUFFER = BUFx16f_ASAP7_75t_L
 SLICE_CLOCK_MEMORY_BUFFER_OFFSET = 4.0
 SLICE_CLOCK_FEED_BUFFER = BUFx12f_ASAP7_75t_L
+# Routed clock pins came out up to 63 ps at the slow corner with only the tree's own aim of 50 ps, so
+# drivers are then sized until the estimate is under 42 ps.
+SLICE_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+SLICE_CLOCK_SIZING_SLEW = 42
 
 # timing repair after the tree
 SLICE_SETUP_MARGIN = 10
