@@ -84,8 +84,8 @@ First review
    * - 13
      - The ``tri0`` output budget was said to miss by about 115 ps, counting about 330 ps of launch latency.
      - not adopted as stated
-     - Port budgets count from the mean clock arrival, which the top tree balances, so the path has about 310 ps against 525 ps. A registered skid stage at the east edge is the fallback if flat timing leaves less than 60 ps.
-     - placement run of the top, recorded in ``runs/``
+     - Port budgets count from the mean clock arrival, which the top tree balances, so the path has about 310 ps against 525 ps. A registered skid stage at the east edge is the fallback if flat timing leaves less than 60 ps. The top's first global route left -76.2 ps, so the stage was added to every ``tri`` bus (hit latency 8).
+     - placement and global route runs of the top, recorded in ``runs/``; the bench's latency run
    * - 14
      - At a 105 um spine about 2,900 wires meet about 2,970 tracks at the keep-out column, and 612 / 373 is outside the 1.4 to 1.6 aspect ratio.
      - serious

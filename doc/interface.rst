@@ -225,8 +225,9 @@ Hit latency
 The latency of a triangle counts from the cycle in which its last index's
 packet is taken at ``vtxK`` plus that index's place in the packet (0 to 7), to
 the cycle in which the triangle is valid at ``triK``. On a hit, with the
-rasterizer ready and no older triangle waiting, it is at most 7 cycles in the
-base design. The specification's limit is 9.
+rasterizer ready and no older triangle waiting, it is at most 8 cycles in the
+base design, one of them in the top's registered stage next to the ``triK``
+pins. The specification's limit is 9.
 
 L2 ports
 --------
@@ -463,10 +464,10 @@ Scan and test
      - Description
    * - ``scan_en``
      - in
-     - Shift enable. Low in functional mode.
+     - Shift enable. It also opens every clock gate, so that each register shifts. Low in functional mode.
    * - ``scan_mode``
      - in
-     - Test mode: resets come straight from their pins and clock gates are open. Low in functional mode.
+     - Test mode: resets come straight from their pins. Clock gates keep their functional enable in capture. Low in functional mode.
    * - ``scan_in[15:0]``
      - in
      - Chain inputs.

@@ -181,14 +181,16 @@ comes straight from index bits 7 to 2.
    * - 5 (A+2)
      - Bank data through the crossbar into a vertex lane
    * - 6 (A+3)
-     - Assembler output register drives ``tri`` and, through repeaters, ``triK``
+     - Assembler output register drives ``tri`` across the die
+   * - 7 (A+4)
+     - East-edge stage register drives ``triK``
 
 The latency of a triangle counts from its last index's packet handshake plus
-that index's place in the packet (0 to 7). It is 6 cycles in the base design
-if bank data and the crossbar fit in cycle A+2, and 7 if the read cache needs
-a register there (an estimate, because it rests on the typical-only memory
-views). The tile-bounds reject of the final revision adds one cycle. Both stay
-within the specification's limit of 9 cycles, which the scheduler's credits set.
+that index's place in the packet (0 to 7). It is 8 cycles in the base design,
+of which the read cache's register after the bank read and the top's east-edge
+stage (see Port budgets) each take one. The tile-bounds reject of the final
+revision adds one cycle. Both stay within the specification's limit of 9
+cycles, which the scheduler's credits set.
 
 Misses
 ~~~~~~
@@ -506,10 +508,21 @@ delay. The longest port path is ``tri0``, from slice 0 to the east edge:
    * - Spare
      - about 215
 
-If flat timing shows less than 60 ps spare on ``tri0`` or ``tri3``, a registered
-stage with a two-entry skid buffer is placed on each ``tri`` bus at the east
-edge. It adds one cycle of latency (7 in the base, 8 with the reject) and about
-4,600 registers.
+The plan kept a fallback for less than 60 ps spare on ``tri0`` or ``tri3``. The
+top's first global route (run top-global-route-1) left -76.2 ps on ``tri0`` and
+-65.3 ps on ``tri3``, because the buses' repeated wire came out at about 1 ps/um
+rather than 0.5. Each ``tri`` bus is therefore registered next to its pins by a
+two-entry skid buffer, whose registered ready also takes ``triK_ready`` off the
+die-wide path. The slice-to-stage path then has a whole cycle, less the slice's
+own output budget, and the stage-to-pin path has the 525 ps above for a few
+microns of wire. The stage adds one cycle of latency (8 in the base, 9 with the
+reject) and 4,620 registers.
+
+The same route left -93.3 ps from ``l2_0_rid`` to the read splitters, because
+the ID decode and the splitter's slot multiplexer followed about 170 um of wire
+from the north pins. Each arbiter now registers its R channel where it enters,
+in a two-entry skid buffer, and decodes the ID a cycle later. That adds one
+cycle to every L2 read.
 
 Power grid and IR drop
 ----------------------
@@ -543,9 +556,10 @@ Retire queue
 
 Every looked-up index holds a retire slot until its position is read. At one
 index a cycle, the queue must cover the longest miss round trip: 120 cycles of
-L2 latency in the workload, about 11 cycles through the arbiter and its width
-conversion and 4 beats into staging, about 135 cycles in all. The queue has 160
-slots, which leaves 25 slots of margin for stalls at the output.
+L2 latency in the workload, about 12 cycles through the arbiter, its read
+intake and its width conversion and 4 beats into staging, about 136 cycles in
+all. The queue has 160 slots, which leaves 24 slots of margin for stalls at the
+output.
 
 Miss entries
 ~~~~~~~~~~~~
@@ -626,7 +640,7 @@ each new vertex are converted from FP32 to 16.8 fixed point as the vertex
 enters its lane, and a triangle whose three vertices all lie beyond one edge of
 the current tile is dropped and counted in ``REJECTED``. It costs about 8% more
 slice logic and one cycle of latency. The base design leaves room for it: 54%
-utilization in the same outline, two spare cycles of latency, tile x and y in
+utilization in the same outline, one spare cycle of latency, tile x and y in
 the packet header, and ``REJECT_CTRL`` and ``REJECTED`` in the register window.
 Outlines, pins, memory placement, the top floorplan and the keep-out stay
 frozen. The change is a patch in ``eco/`` that make applies to a copy, with its

@@ -118,6 +118,14 @@ module bfe_axi_arbiter (
   logic [2:0]         b_valid_next;
   logic [2:0]         r_push;
   logic [2:0]         r_room_next;
+  logic [2:0]         r_room;
+  logic               r_intake_valid;
+  logic               r_intake_take;
+  logic [266:0]       r_intake_record;
+  logic [7:0]         r_intake_id;
+  logic [1:0]         r_intake_resp;
+  logic               r_intake_last;
+  logic [255:0]       r_intake_data;
 
   // read address
   for (genvar s = 0; s < 3; s++) begin : g_ar_intake
@@ -308,18 +316,48 @@ module bfe_axi_arbiter (
     end
   end
 
+  // read return intake
+  // The R channel is registered where it enters, because its pins lie beyond the north slice row and
+  // the slot decode would follow that wire in the same cycle. A beat waits in the intake until its
+  // slice's splitter has room.
+  bfe_skid_buffer #(.WIDTH(267)) u_read_intake (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .open_next (1'b1),
+    .in_valid  (l2_rvalid),
+    .in_ready  (l2_rready),
+    .in_data   ({l2_rid, l2_rresp, l2_rlast, l2_rdata}),
+    .out_valid (r_intake_valid),
+    .out_ready (r_intake_take),
+    .out_data  (r_intake_record)
+  );
+
+  assign r_intake_id   = r_intake_record[266:259];
+  assign r_intake_resp = r_intake_record[258:257];
+  assign r_intake_last = r_intake_record[256];
+  assign r_intake_data = r_intake_record[255:0];
+  assign r_intake_take = |r_push;
+
+  // splitter room for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      r_room <= '0;
+    else
+      r_room <= r_room_next;
+  end
+
   // read data
   for (genvar s = 0; s < 3; s++) begin : g_read_return
-    assign r_push[s] = l2_rvalid & l2_rready & (l2_rid[7:6] == 2'(s));
+    assign r_push[s] = r_intake_valid & r_room[s] & (r_intake_id[7:6] == 2'(s));
 
     bfe_read_splitter u_splitter (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (r_push[s]),
-      .push_id   (l2_rid[5:0]),
-      .push_resp (l2_rresp),
-      .push_last (l2_rlast),
-      .push_data (l2_rdata),
+      .push_id   (r_intake_id[5:0]),
+      .push_resp (r_intake_resp),
+      .push_last (r_intake_last),
+      .push_data (r_intake_data),
       .room_next (r_room_next[s]),
       .rvalid    (slice_rvalid[s]),
       .rready    (slice_rready[s]),
@@ -328,13 +366,6 @@ module bfe_axi_arbiter (
       .rresp     (slice_rresp[s]),
       .rlast     (slice_rlast[s])
     );
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      l2_rready <= 1'b0;
-    else
-      l2_rready <= &r_room_next;
   end
 
 endmodule

@@ -203,6 +203,10 @@ module bfe_top (
   logic [5:0]          tri_ready;
   logic [5:0]          tri_end;
   logic [5:0][383:0]   tri_data;
+  logic [5:0]          tri_port_valid;
+  logic [5:0]          tri_port_ready;
+  logic [5:0]          tri_port_end;
+  logic [5:0][383:0]   tri_port_data;
 
   // slice scan chains
   logic [5:0][7:0]     slice_scan_in;
@@ -253,31 +257,49 @@ module bfe_top (
   assign vtx0_ready       = vtx0_ready_internal & gpu_port_rst_n;
   assign vtx1_ready       = vtx1_ready_internal & gpu_port_rst_n;
 
-  assign tri0_valid   = tri_valid[0] & gpu_port_rst_n;
-  assign tri1_valid   = tri_valid[1] & gpu_port_rst_n;
-  assign tri2_valid   = tri_valid[2] & gpu_port_rst_n;
-  assign tri3_valid   = tri_valid[3] & gpu_port_rst_n;
-  assign tri4_valid   = tri_valid[4] & gpu_port_rst_n;
-  assign tri5_valid   = tri_valid[5] & gpu_port_rst_n;
-  assign tri_ready[0] = tri0_ready & gpu_port_rst_n;
-  assign tri_ready[1] = tri1_ready & gpu_port_rst_n;
-  assign tri_ready[2] = tri2_ready & gpu_port_rst_n;
-  assign tri_ready[3] = tri3_ready & gpu_port_rst_n;
-  assign tri_ready[4] = tri4_ready & gpu_port_rst_n;
-  assign tri_ready[5] = tri5_ready & gpu_port_rst_n;
+  assign tri0_valid        = tri_port_valid[0] & gpu_port_rst_n;
+  assign tri1_valid        = tri_port_valid[1] & gpu_port_rst_n;
+  assign tri2_valid        = tri_port_valid[2] & gpu_port_rst_n;
+  assign tri3_valid        = tri_port_valid[3] & gpu_port_rst_n;
+  assign tri4_valid        = tri_port_valid[4] & gpu_port_rst_n;
+  assign tri5_valid        = tri_port_valid[5] & gpu_port_rst_n;
+  assign tri_port_ready[0] = tri0_ready & gpu_port_rst_n;
+  assign tri_port_ready[1] = tri1_ready & gpu_port_rst_n;
+  assign tri_port_ready[2] = tri2_ready & gpu_port_rst_n;
+  assign tri_port_ready[3] = tri3_ready & gpu_port_rst_n;
+  assign tri_port_ready[4] = tri4_ready & gpu_port_rst_n;
+  assign tri_port_ready[5] = tri5_ready & gpu_port_rst_n;
 
-  assign tri0_end  = tri_end[0];
-  assign tri1_end  = tri_end[1];
-  assign tri2_end  = tri_end[2];
-  assign tri3_end  = tri_end[3];
-  assign tri4_end  = tri_end[4];
-  assign tri5_end  = tri_end[5];
-  assign tri0_data = tri_data[0];
-  assign tri1_data = tri_data[1];
-  assign tri2_data = tri_data[2];
-  assign tri3_data = tri_data[3];
-  assign tri4_data = tri_data[4];
-  assign tri5_data = tri_data[5];
+  assign tri0_end  = tri_port_end[0];
+  assign tri1_end  = tri_port_end[1];
+  assign tri2_end  = tri_port_end[2];
+  assign tri3_end  = tri_port_end[3];
+  assign tri4_end  = tri_port_end[4];
+  assign tri5_end  = tri_port_end[5];
+  assign tri0_data = tri_port_data[0];
+  assign tri1_data = tri_port_data[1];
+  assign tri2_data = tri_port_data[2];
+  assign tri3_data = tri_port_data[3];
+  assign tri4_data = tri_port_data[4];
+  assign tri5_data = tri_port_data[5];
+
+  // east-edge triangle stage
+  // A slice's triangle bus crosses up to 420 um of the die to its pins, more than a cycle leaves after
+  // the rasterizer's budget. Each bus is registered next to its pins through a two-entry skid buffer,
+  // whose registered ready also takes tri_ready off the die-wide path. It adds one cycle of latency.
+  for (genvar s = 0; s < 6; s++) begin : g_tri_stage
+    bfe_skid_buffer #(.WIDTH(385)) u_stage (
+      .clk       (gpu_clk),
+      .rst_n     (gpu_logic_rst_n),
+      .open_next (1'b1),
+      .in_valid  (tri_valid[s]),
+      .in_ready  (tri_ready[s]),
+      .in_data   ({tri_end[s], tri_data[s]}),
+      .out_valid (tri_port_valid[s]),
+      .out_ready (tri_port_ready[s]),
+      .out_data  ({tri_port_end[s], tri_port_data[s]})
+    );
+  end
 
   assign l2_0_awvalid       = l2_0_awvalid_internal & gpu_port_rst_n;
   assign l2_0_awready_gated = l2_0_awready & gpu_port_rst_n;
