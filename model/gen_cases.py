@@ -677,6 +677,9 @@ def case_reset_fabric(folder):
     case = CaseFile("reset_fabric", 8)
     pool = standard_binning(case, 0x0F0F, 0x0070000, [0x10, 0x11, 0x12], 200)
     standard_render(case, pool, 12)
+
+    # test mode: a binning pass cut by a gpu reset
+    standard_binning(case, 0x2D2D, 0x0071000, [0x20, 0x21], 64, aborted=True)
     case.write(folder)
 
 

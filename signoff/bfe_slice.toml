@@ -81,3 +81,9 @@ reason = "read IDs stay below 32, and every read is four beats in order, so the 
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
 reason = "every write is a whole 64-byte line at an aligned address"
+
+# coverage
+[[coverage.exclude]]
+module = "bfe_bin_writer"
+text = ["end else if (place) begin"]
+reason = "duplicate, conflict, pair, merge and place together take every combination of found_valid, hit, duplicate and partner, so no intake reaches the final else"

@@ -81,7 +81,7 @@ reason = "held from before the acknowledge rises until the request falls; taken 
 [[crossing]]
 scheme = "other"
 from = ["gpu_rst_n"]
-to = ["u_arbiter0.*", "u_arbiter1.*", "u_scheduler.*", "u_slice*.tri_ready"]
+to = ["u_arbiter0.*", "u_arbiter1.*", "u_scheduler.*", "g_tri_stage*"]
 modes = ["func"]
 reason = "gpu_clk port gates close every valid and ready when gpu_rst_n falls; the registers behind them are reset through the four-stage pipeline before gpu_rst_n can rise"
 
@@ -134,3 +134,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the top's chains stitched after global placement"
+
+# coverage
+[[coverage.exclude]]
+module = "bfe_bin_writer"
+text = ["end else if (place) begin"]
+reason = "duplicate, conflict, pair, merge and place together take every combination of found_valid, hit, duplicate and partner, so no intake reaches the final else"
+
+[[coverage.exclude]]
+module = "bfe_read_splitter"
+text = ["else if (move)"]
+reason = "the slice holds rready low only in its own reset, which enters and leaves in the same cycle as the splitter's from a twin register of the last reset stage, so rvalid never meets a low rready"

@@ -77,6 +77,7 @@ module bfe_tb;
   logic [31:0] ahb_hrdata;
 
   // scan
+  logic scan_mode = 1'b0;
   logic [15:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
@@ -187,7 +188,7 @@ module bfe_tb;
     .ahb_hresp    (ahb_hresp),
     .ahb_hrdata   (ahb_hrdata),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (16'h0000),
     .scan_out     (scan_out)
   );

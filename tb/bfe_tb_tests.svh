@@ -534,6 +534,62 @@
     pass_request_end();
     pass_wait_done(20000);
     pass_check();
+
+    test_mode_resets();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets in test mode
+  // With scan_mode high and scan_en low the design keeps its function, but each reset acts
+  // straight from its pin. An access at the first fabric_clk edge after a release is then
+  // served, where the synchronizers of the functional mode answer ERROR.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    int result;
+
+    $display("[%0t] test mode: resets straight from their pins", $time);
+    scan_mode = 1;
+    wait_fabric(4);
+    reg_write(REG_ID_WINDOW, 32'h00002D2D);
+
+    // fabric reset alone, while idle
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 0;
+    wait_fabric(17);
+    fabric_release_then_access(1, 0, REG_ID_WINDOW, 0, result, value);
+    if (result != AHB_OKAY)
+      fail($sformatf("test mode: read at the first edge after fabric reset ended with response %0d", result));
+    else if (value != 32'h00002D2D)
+      fail($sformatf("test mode: ID_WINDOW %h after fabric reset, expected 00002d2d", value));
+
+    // gpu reset in a binning pass
+    $display("[%0t] test mode: gpu reset in a binning pass", $time);
+    pass_load(2);
+    pass_configure();
+    pass_start();
+    while (lane_taken[0] + lane_taken[1] < 60)
+      @(posedge gpu_clk);
+    @(posedge fabric_clk);
+    #0.4;
+    gpu_rst_n = 0;
+    ahb_call(0, REG_STATUS, 0, 3'd2, value, result);
+    if (result != AHB_ERROR)
+      fail($sformatf("test mode: access at the first edge in gpu reset ended with response %0d", result));
+
+    // hold the reset for the minimum length, then access at the first edge
+    wait_fabric(16);
+    @(posedge fabric_clk);
+    #0.2;
+    gpu_rst_n = 1;
+    flush_after_reset();
+    ahb_call(0, REG_ID_WINDOW, 0, 3'd2, value, result);
+    if (result != AHB_OKAY)
+      fail($sformatf("test mode: read at the first edge after gpu reset ended with response %0d", result));
+    else if (value != 0)
+      fail($sformatf("test mode: ID_WINDOW %h after gpu reset", value));
+    reg_expect(REG_STATUS, 32'h0000001F, 0, "STATUS after gpu reset in test mode");
+    reg_expect(REG_CHUNKS, 32'hFFFFFFFF, 0, "CHUNKS after gpu reset in test mode");
   endtask
 
   // ------------------------------------------------------------------
