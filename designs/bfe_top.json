@@ -24,6 +24,7 @@
     "rtl/bfe_reg_file.sv",
     "rtl/bfe_ahb_regs.sv",
     "rtl/bfe_skid_buffer.sv",
+    "rtl/bfe_bus_stage.sv",
     "rtl/bfe_scheduler.sv",
     "rtl/bfe_read_splitter.sv",
     "rtl/bfe_axi_arbiter.sv",

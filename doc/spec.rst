@@ -512,16 +512,18 @@ The plan kept a fallback for less than 60 ps spare on ``tri0`` or ``tri3``. The
 top's first global route (run top-global-route-1) left -76.2 ps on ``tri0`` and
 -65.3 ps on ``tri3``, because the buses' repeated wire came out at about 1 ps/um
 rather than 0.5. Each ``tri`` bus is therefore registered next to its pins by a
-two-entry skid buffer, whose registered ready also takes ``triK_ready`` off the
+two-entry stage, whose registered ready also takes ``triK_ready`` off the
 die-wide path. The slice-to-stage path then has a whole cycle, less the slice's
 own output budget, and the stage-to-pin path has the 525 ps above for a few
 microns of wire. The stage adds one cycle of latency (8 in the base, 9 with the
-reject) and 4,620 registers.
+reject) and 4,620 registers. The two entries are written and read in turn, each
+behind a clock gate, so a bit costs two registers and a multiplexer, and the
+top's synthesized netlist has 41,677 cells against the sign-off bar of 42,000.
 
 The same route left -93.3 ps from ``l2_0_rid`` to the read splitters, because
 the ID decode and the splitter's slot multiplexer followed about 170 um of wire
 from the north pins. Each arbiter now registers its R channel where it enters,
-in a two-entry skid buffer, and decodes the ID a cycle later. That adds one
+in a two-entry stage, and decodes the ID a cycle later. That adds one
 cycle to every L2 read.
 
 Power grid and IR drop

@@ -2,6 +2,7 @@
 module bfe_axi_arbiter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // slice masters
   input  logic [2:0]         slice_awvalid,
@@ -121,7 +122,7 @@ module bfe_axi_arbiter (
   logic [2:0]         r_room;
   logic               r_intake_valid;
   logic               r_intake_take;
-  logic [266:0]       r_intake_record;
+  logic [265:0]       r_intake_record;
   logic [7:0]         r_intake_id;
   logic [1:0]         r_intake_resp;
   logic               r_intake_last;
@@ -320,21 +321,22 @@ module bfe_axi_arbiter (
   // The R channel is registered where it enters, because its pins lie beyond the north slice row and
   // the slot decode would follow that wire in the same cycle. A beat waits in the intake until its
   // slice's splitter has room.
-  bfe_skid_buffer #(.WIDTH(267)) u_read_intake (
+  bfe_bus_stage #(.WIDTH(266)) u_read_intake (
     .clk       (clk),
     .rst_n     (rst_n),
-    .open_next (1'b1),
+    .scan_en   (scan_en),
     .in_valid  (l2_rvalid),
     .in_ready  (l2_rready),
-    .in_data   ({l2_rid, l2_rresp, l2_rlast, l2_rdata}),
+    .in_flag   (l2_rlast),
+    .in_data   ({l2_rid, l2_rresp, l2_rdata}),
     .out_valid (r_intake_valid),
     .out_ready (r_intake_take),
+    .out_flag  (r_intake_last),
     .out_data  (r_intake_record)
   );
 
-  assign r_intake_id   = r_intake_record[266:259];
-  assign r_intake_resp = r_intake_record[258:257];
-  assign r_intake_last = r_intake_record[256];
+  assign r_intake_id   = r_intake_record[265:258];
+  assign r_intake_resp = r_intake_record[257:256];
   assign r_intake_data = r_intake_record[255:0];
   assign r_intake_take = |r_push;
 

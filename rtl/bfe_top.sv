@@ -285,19 +285,21 @@ module bfe_top (
 
   // east-edge triangle stage
   // A slice's triangle bus crosses up to 420 um of the die to its pins, more than a cycle leaves after
-  // the rasterizer's budget. Each bus is registered next to its pins through a two-entry skid buffer,
-  // whose registered ready also takes tri_ready off the die-wide path. It adds one cycle of latency.
+  // the rasterizer's budget. Each bus is registered next to its pins in a two-entry stage, whose
+  // registered ready also takes tri_ready off the die-wide path. It adds one cycle of latency.
   for (genvar s = 0; s < 6; s++) begin : g_tri_stage
-    bfe_skid_buffer #(.WIDTH(385)) u_stage (
+    bfe_bus_stage #(.WIDTH(384)) u_stage (
       .clk       (gpu_clk),
       .rst_n     (gpu_logic_rst_n),
-      .open_next (1'b1),
+      .scan_en   (scan_en),
       .in_valid  (tri_valid[s]),
       .in_ready  (tri_ready[s]),
-      .in_data   ({tri_end[s], tri_data[s]}),
+      .in_flag   (tri_end[s]),
+      .in_data   (tri_data[s]),
       .out_valid (tri_port_valid[s]),
       .out_ready (tri_port_ready[s]),
-      .out_data  ({tri_port_end[s], tri_port_data[s]})
+      .out_flag  (tri_port_end[s]),
+      .out_data  (tri_port_data[s])
     );
   end
 
@@ -405,6 +407,7 @@ module bfe_top (
   bfe_axi_arbiter u_arbiter0 (
     .clk           (gpu_clk),
     .rst_n         (gpu_logic_rst_n),
+    .scan_en       (scan_en),
     .slice_awvalid (axi_awvalid[2:0]),
     .slice_awready (axi_awready[2:0]),
     .slice_awid    (axi_awid[2:0]),
@@ -463,6 +466,7 @@ module bfe_top (
   bfe_axi_arbiter u_arbiter1 (
     .clk           (gpu_clk),
     .rst_n         (gpu_logic_rst_n),
+    .scan_en       (scan_en),
     .slice_awvalid (axi_awvalid[5:3]),
     .slice_awready (axi_awready[5:3]),
     .slice_awid    (axi_awid[5:3]),

@@ -1,0 +1,79 @@
+// Wide bus register stage
+module bfe_bus_stage #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic             in_flag,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic             out_flag,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // Two entries written and read in turn keep the full rate behind a registered ready. Each entry's
+  // data registers sit behind a clock gate, so that a bit costs two registers and one multiplexer.
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_flag;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             take;
+  logic             give;
+  logic [1:0]       entry_valid_next;
+  logic [1:0]       entry_clk;
+  logic [WIDTH-1:0] entry_data [2];
+
+  assign take = in_valid & in_ready;
+  assign give = out_valid & out_ready;
+
+  assign out_valid = entry_valid[read_pointer];
+  assign out_flag  = entry_flag[read_pointer];
+  assign out_data  = entry_data[read_pointer];
+
+  // entry state
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (give)
+      entry_valid_next[read_pointer] = 1'b0;
+    if (take)
+      entry_valid_next[write_pointer] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_flag    <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      in_ready      <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      if (take)
+        entry_flag[write_pointer] <= in_flag;
+      if (take)
+        write_pointer <= ~write_pointer;
+      if (give)
+        read_pointer <= ~read_pointer;
+      in_ready <= ~&entry_valid_next;
+    end
+  end
+
+  // entry data
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    bfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_data[e] <= in_data;
+    end
+  end
+
+endmodule
