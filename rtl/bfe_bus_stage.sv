@@ -63,10 +63,12 @@ module bfe_bus_stage #(
   end
 
   // entry data
+  // While ready is high the entry at the write pointer is free, so it loads on ready alone. That
+  // keeps the incoming valid, which crosses the die, off the clock gate's enable.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     bfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take && write_pointer == 1'(e)),
+      .enable      (in_ready && write_pointer == 1'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
