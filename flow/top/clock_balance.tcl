@@ -1,14 +1,7 @@
 # Slice clock balance
 
 # insertion delay of a slice view, in ps
-proc view_insertion {liberty} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  set insertion 0.0
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> insertion
-  return $insertion
-}
+source flow/top/view_insertion.tcl
 
 # early and late clock arrival at a pin, in ps
 proc clock_arrival {pin scene} {

@@ -15,11 +15,12 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
   -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW)
 
 # time the ports against the built tree
-# The placement constraints moved the slice pins by the view's insertion delay. Once the tree is
-# built the plain constraints apply, with the clocks propagated.
+# The stage starts from the plain constraints, since the placement ones move the slice pins by the
+# view's insertion delay, which a second reading would not take back.
 set ::env(SDC) $::env(TREE_SDC)
 set ::clock_tree_built 1
 read_constraints
+source flow/common/clock_sizing.tcl
 estimate_parasitics -placement
 file delete $::env(REPORTS)/4_cts_balance.txt
 report_balance $::env(REPORTS)/4_cts_balance.txt "after the tree"

@@ -9,11 +9,8 @@ set liberty $::env(SLICE_LIBERTY)
 if {[info exists ::env(SIGNOFF_ROLE)] && [info exists ::env(SLICE_LIBERTY_[string toupper $::env(SIGNOFF_ROLE)])]} {
   set liberty $::env(SLICE_LIBERTY_[string toupper $::env(SIGNOFF_ROLE)])
 }
-set view [open $liberty]
-set text [read $view]
-close $view
-set insertion 0.0
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> insertion
+source flow/top/view_insertion.tcl
+set insertion [view_insertion $liberty]
 if {$insertion > 0} {
   set_clock_latency [expr {-$insertion}] [get_pins {u_slice*/gpu_clk}]
 }

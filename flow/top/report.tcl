@@ -23,22 +23,7 @@ proc worst {label option objects} {
 }
 
 # paths named in the plan, first by placement wires and then by global routes
-set groups {
-  {"all paths" "" {}}
-  {"tri0 out, slice 0 to east edge" -to {get_ports tri0_*}}
-  {"tri0 in, east edge to slice 0" -from {get_ports tri0_ready}}
-  {"tri3 out, slice 3 to east edge" -to {get_ports tri3_*}}
-  {"tri1, tri2, tri4, tri5 out" -to {get_ports {tri1_* tri2_* tri4_* tri5_*}}}
-  {"AXI, slice 0 to arbiter" -through {get_pins -filter "direction == output" u_slice0/axi_*}}
-  {"AXI, arbiter to slice 0" -to {get_pins -filter "direction == input" u_slice0/axi_*}}
-  {"AXI, slice 3 to arbiter" -through {get_pins -filter "direction == output" u_slice3/axi_*}}
-  {"AXI, arbiter to slice 3" -to {get_pins -filter "direction == input" u_slice3/axi_*}}
-  {"AXI, other slices" -through {get_pins {u_slice1/axi_* u_slice2/axi_* u_slice4/axi_* u_slice5/axi_*}}}
-  {"lanes to slices" -to {get_pins {u_slice*/lane*}}}
-  {"L2 ports" -through {get_ports l2_*}}
-  {"vertex ports" -through {get_ports vtx*}}
-  {"reset bounds" -from {get_ports {gpu_rst_n fabric_rst_n}}}
-}
+source flow/top/paths.tcl
 foreach stage {placement global_routing} {
   if {$stage eq "global_routing"} {
     global_route -allow_congestion -congestion_report_file $::env(REPORTS)/3_4_congestion.rpt
@@ -47,7 +32,7 @@ foreach stage {placement global_routing} {
     estimate_parasitics -placement
   }
   puts $report "\nslack with $stage wires"
-  foreach group $groups {
+  foreach group $::path_groups {
     lassign $group label option query
     puts $report [worst $label $option [eval $query]]
   }

@@ -11,6 +11,20 @@ set flops [dict create gpu_clk {} fabric_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [[$inst findITerm CLK] getNet]
+
+  # follow a gated clock back through its gate
+  while {$clock ne "NULL"} {
+    set gate ""
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      break
+    }
+    set clock [[$gate findITerm CLK] getNet]
+  }
   set name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
   if {![dict exists $flops $name]} {
     error "scan: [$inst getName] is clocked by '$name'"
