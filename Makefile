@@ -1,6 +1,7 @@
 # Milkfish-BFE build
 
-.PHONY: all test check check-function check-flow check-early model runs-pictures clean
+.PHONY: all test check check-function check-flow check-early model runs-pictures clean \
+	signoff signoff-slice signoff-top signoff-own
 
 all: slice top
 
@@ -22,8 +23,8 @@ SIGNOFF_JOBS ?= 12
 check: check-flow check-early check-function
 
 check-function:
-	signoff run signoff/bfe_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/check/bfe_top
-	signoff run signoff/bfe_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/check/bfe_slice
+	signoff run signoff/bfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/check/bfe_top
+	signoff run signoff/bfe_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/check/bfe_slice
 
 check-flow: slice-gate slice-equiv slice-check
 
@@ -36,6 +37,24 @@ check-early: check-flow
 
 clean:
 	rm -rf build/*
+
+# whole sign-off
+# Both levels are built to GDS and views, the sign-off command judges the slice and then the top,
+# and the project's own checks read the final layouts. Every check runs even when an earlier one
+# fails, and the target fails if any did.
+signoff:
+	$(MAKE) slice top-gds THREADS=$(THREADS)
+	$(MAKE) -k signoff-slice signoff-top signoff-own
+
+signoff-slice:
+	signoff run signoff/bfe_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/bfe_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-own:
+	$(MAKE) -k slice-clocks top-clocks flat-timing scan-shift fourstate \
+		slice-check SLICE_CHECK_STAGE=6_final top-check TOP_CHECK_STAGE=6_final
 
 # layout pictures for the run records, reduced for the repository
 runs-pictures: slice-pictures top-pictures

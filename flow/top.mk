@@ -44,13 +44,14 @@ top_corner_env = $(top_layout_env) LIBERTY_SLOW='$(TOP_LIBERTY_SLOW)' LIBERTY_FA
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
 	CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) \
 	CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) TREE_SDC=$(TOP_SDC) \
+	CLOCK_SIZES='$(TOP_CLOCK_SIZES)' CLOCK_SIZING_SLEW=$(TOP_CLOCK_SIZING_SLEW) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BUS_LAYERS=$(TOP_BUS_LAYERS) \
 	BUS_SPREAD='$(TOP_BUS_SPREAD)'
 top_routed_env = $(top_corner_env) SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1
 TOP_CORNERS = flow/common/corners.tcl flow/top/paths.tcl flow/top/config.mk flow/top/place.sdc $(TOP_SDC)
 
 .PHONY: top top-synth top-floorplan top-place top-report top-early top-pictures top-check \
-	top-cts top-global-route top-route top-final top-gds top-route-pictures
+	top-cts top-global-route top-route top-final top-gds top-route-pictures top-clocks
 
 top: top-report top-pictures
 
@@ -97,26 +98,30 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/top/detail_place.tc
 # paths and congestion of the placed top
 top-report: $(TOP_BUILD)/reports/3_4_report.txt
 
-$(TOP_BUILD)/reports/3_4_report.txt: $(TOP_BUILD)/3_3_place.odb flow/top/report.tcl $(TOP_COMMON)
+$(TOP_BUILD)/reports/3_4_report.txt: $(TOP_BUILD)/3_3_place.odb flow/top/report.tcl flow/top/paths.tcl $(TOP_COMMON)
 	$(call layout,flow/top/report.tcl,$(TOP_LOGS)/3_4_report.log,$(top_layout_env) INPUT_DB=$< REPORT=$@)
 
 # clock trees
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_place.odb flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_CORNERS)
-	$(call layout,flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log,$(top_corner_env) INPUT_DB=$<)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_place.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/clock_sizing.tcl $(TOP_CORNERS)
+	$(call layout,flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log,$(top_corner_env) SDC=$(TOP_SDC) INPUT_DB=$<)
 
 # routing
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 
+# The router may end a call early with markers left, and a further call goes on from its wires.
+TOP_ROUTE_CALLS ?= 3
+
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/bus_layers.tcl \
 		flow/top/spread_buses.tcl $(TOP_CORNERS)
 	$(call layout,flow/top/global_route.tcl,$(TOP_LOGS)/5_1_global_route.log,$(top_routed_env) INPUT_DB=$<)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl $(TOP_CORNERS)
-	$(call layout,flow/top/route.tcl,$(TOP_LOGS)/5_2_route.log,$(top_routed_env) INPUT_DB=$< \
-		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT))
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/common/route.tcl flow/common/markers.tcl \
+		$(TOP_CORNERS)
+	$(call layout,flow/common/route.tcl,$(TOP_LOGS)/5_2_route.log,$(top_routed_env) INPUT_DB=$< \
+		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS))
 
 # fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/6_final.odb
@@ -166,6 +171,44 @@ $(TOP_BUILD)/pictures/global_route.png: $(TOP_BUILD)/5_1_global_route.odb flow/c
 	$(top_picture)
 
 # floorplan targets
-top-check: $(TOP_BUILD)/3_3_place.odb
-	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/3_3_place.def --targets flow/top/targets.json \
+TOP_CHECK_STAGE ?= 3_3_place
+
+top-check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/$(TOP_CHECK_STAGE).def --targets flow/top/targets.json \
 		--settings flow/top/config.mk --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)
+
+# clock tree slew, skew and insertion delay at every corner and mode, for each clock
+TOP_LIBERTY_TYPICAL = $(call top_liberty,TT) $(call top_slice_lib,typical)
+TOP_CLOCK_LIMITS ?= typical=60 slow=60
+
+top-clocks: $(TOP_BUILD)/6_final.odb scripts/check_clocks.py scripts/check_clocks.tcl
+	@for clock in gpu_clk fabric_clk; do \
+	  LIBERTY_SLOW='$(TOP_LIBERTY_SLOW)' LIBERTY_TYPICAL='$(TOP_LIBERTY_TYPICAL)' LIBERTY_FAST='$(TOP_LIBERTY_FAST)' \
+	  python3 scripts/check_clocks.py --def $(TOP_BUILD)/6_final.def --spef $(TOP_BUILD)/6_final.spef --sdc $(TOP_SDC) \
+	    --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) --clock $$clock --out $(TOP_BUILD)/clocks/$$clock \
+	    --slew-limit $(TOP_CLOCK_LIMITS) || exit 1; \
+	done
+
+# flat timing of the final layouts as the sign-off command extracted them, each mode and corner
+# in a session of its own
+FLAT_SOURCE ?= build/signoff
+FLAT_DIR = build/flat
+FLAT_LIBERTY_slow = $(call top_liberty,SS) $(SLICE_MACRO_LIBS)
+FLAT_LIBERTY_fast = $(filter-out %_250407.lib.gz,$(call top_liberty,FF)) $(SLICE_MACRO_LIBS)
+FLAT_REPORTS = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+	@failed=0; for report in $(FLAT_REPORTS); do \
+	  echo "flat timing: $$report"; grep -E "^(pass|FAIL) " $$report; \
+	  test "$$(grep -c -E '^pass ' $$report)" = 2 || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: pass"
+
+$(FLAT_REPORTS): $(FLAT_DIR)/%.txt: flow/top/flat_timing.tcl $(TOP_SDC) \
+		$(FLAT_SOURCE)/bfe_top/layout/final.v $(FLAT_SOURCE)/bfe_slice/layout/final.v
+	$(call layout,flow/top/flat_timing.tcl,$(FLAT_DIR)/$*.log,LIBERTY='$(FLAT_LIBERTY_$(word 2,$(subst _, ,$*)))' \
+		SDC=$(TOP_SDC) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+		TOP_NETLIST=$(FLAT_SOURCE)/bfe_top/layout/final.v SLICE_NETLIST=$(FLAT_SOURCE)/bfe_slice/layout/final.v \
+		TOP_SPEF=$(FLAT_SOURCE)/bfe_top/parasitics/$(word 2,$(subst _, ,$*)).spef \
+		SLICE_SPEF=$(FLAT_SOURCE)/bfe_slice/parasitics/$(word 2,$(subst _, ,$*)).spef)

@@ -19,7 +19,8 @@ SCHEMA = {
     "targets": ({"utilization", "aspect", "keepouts", "pin_sides", "pin_layers", "macro_count", "macros", "scan",
                  "routing"},
                 {"fill_cells", "pin_groups", "centred_pin", "pin_clearance_um", "rows", "channels_um",
-                 "channel_sides"}),
+                 "channel_sides", "flavor_share"}),
+    "flavor_share": ({"name", "cells", "pattern", "max"}, set()),
     "keepout": ({"name", "centre_fraction", "size_um", "tolerance_um", "placement", "routing_layers"}, set()),
     "centred_pin": ({"name", "tolerance_um"}, set()),
     "row": ({"instances", "orientation", "pins_face"}, set()),
@@ -217,6 +218,8 @@ def validate(targets, layers):
     if "through" in targets["scan"]:
         keys(targets["scan"]["through"], "through", "scan through")
     keys(targets["routing"], "routing", "routing")
+    if "flavor_share" in targets:
+        keys(targets["flavor_share"], "flavor_share", "flavor_share")
     if ("channels_um" in targets or "channel_sides" in targets) and "rows" not in targets:
         raise ValueError("channels need rows")
     if not set(targets["pin_sides"]) <= {"west", "east", "south", "north"}:
@@ -559,6 +562,17 @@ def check_routing(check, layout, library, settings, targets):
                  + (f", found {high}" if high else ""))
 
 
+def check_flavor_share(check, layout, targets):
+    share = targets["flavor_share"]
+    cells = [c["master"] for c in layout.components.values() if re.search(share["cells"], c["master"])]
+    if not cells:
+        raise ValueError(f"no cell matches {share['cells']}")
+    flavored = sum(1 for master in cells if re.search(share["pattern"], master))
+    check.result(f"{share['name']} share", flavored / len(cells) <= share["max"],
+                 f"{flavored} of {len(cells)} cells, {100 * flavored / len(cells):.1f}%, "
+                 f"target at most {100 * share['max']:.0f}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -585,6 +599,8 @@ def main():
         check_macros(check, layout, library, core, targets)
         check_scan(check, layout, targets)
         check_routing(check, layout, library, settings, targets)
+        if "flavor_share" in targets:
+            check_flavor_share(check, layout, targets)
     except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError, re.error) as error:
         print(f"FAIL  input: {type(error).__name__}: {error}")
         return 2
