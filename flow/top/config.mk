@@ -50,7 +50,10 @@ TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
 
 # routing and fill
-TOP_BUS_LAYERS = M6-M7
+# Placement prices the buses on M6 and M7. Routing opens M2 to M7 to them again: held to M6 and M7,
+# about 37,000 bus nets filled M6 in the spine, and the router left 575,000 markers after a clean
+# global route, against none with the full range.
+TOP_BUS_LAYERS = M2-M7
 # bus, first row y and step in um: tri0 fills the spine's upper half down from the north row,
 # tri3 its lower half up from the south row
 TOP_BUS_SPREAD = tri0 294.0 -1.0 tri3 164.5 1.0
