@@ -19,7 +19,7 @@ SCHEMA = {
     "targets": ({"utilization", "aspect", "keepouts", "pin_sides", "pin_layers", "macro_count", "macros", "scan",
                  "routing"},
                 {"fill_cells", "pin_groups", "centred_pin", "pin_clearance_um", "rows", "channels_um",
-                 "channel_sides", "flavor_share"}),
+                 "channel_sides", "flavor_share", "edge_strip_um"}),
     "flavor_share": ({"name", "cells", "pattern", "max"}, set()),
     "keepout": ({"name", "centre_fraction", "size_um", "tolerance_um", "placement", "routing_layers"}, set()),
     "centred_pin": ({"name", "tolerance_um"}, set()),
@@ -317,8 +317,21 @@ def check_keepouts(check, layout, library, targets):
         check.result(f"keep-out {name} supply wires", not wires,
                      f"{len(wires)} on {'/'.join(keepout['routing_layers'])} inside")
 
-    stray = [b for index, b in enumerate(layout.blockages) if index not in matched and (b["layer"] or b["hard"])]
-    check.result("blockages", not stray, f"{len(stray)} hard or routing blockages outside the keep-outs")
+    # routing blockages in the strips between memories and the die edge, closed before routing
+    depth = targets.get("edge_strip_um", 0.0)
+    die = layout.die
+
+    def edge_strip(blockage):
+        x0, y0, x1, y1 = blockage["box"]
+        return blockage["layer"] and (
+            (y0 <= die[1] and y1 - die[1] <= depth) or (y1 >= die[3] and die[3] - y0 <= depth)
+            or (x0 <= die[0] and x1 - die[0] <= depth) or (x1 >= die[2] and die[2] - x0 <= depth))
+
+    strips = [b for index, b in enumerate(layout.blockages) if index not in matched and b["box"] and edge_strip(b)]
+    stray = [b for index, b in enumerate(layout.blockages)
+             if index not in matched and (b["layer"] or b["hard"]) and not (b["box"] and edge_strip(b))]
+    check.result("blockages", not stray, f"{len(stray)} hard or routing blockages outside the keep-outs"
+                 + (f", {len(strips)} routing blockages in edge strips of {depth} um" if strips else ""))
 
 
 def check_rows(check, layout, library, targets):
