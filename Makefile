@@ -57,13 +57,15 @@ signoff-own:
 		slice-check SLICE_CHECK_STAGE=6_final top-check TOP_CHECK_STAGE=6_final
 
 # layout pictures for the run records, reduced for the repository
-runs-pictures: slice-pictures top-pictures
+runs-pictures: slice-pictures top-pictures top-route-pictures
 	convert $(SLICE_DIR)/pictures/place.png -resize 1000x runs/pictures/slice_place.png
 	convert $(SLICE_DIR)/pictures/floorplan.png -resize 1000x runs/pictures/slice_floorplan.png
 	convert $(SLICE_DIR)/pictures/route.png -resize 1000x runs/pictures/slice_route.png
 	convert $(SLICE_DIR)/pictures/clock.png -resize 1000x runs/pictures/slice_clock.png
 	convert $(TOP_BUILD)/pictures/place.png -resize 1200x runs/pictures/top_place.png
 	convert $(TOP_BUILD)/pictures/floorplan.png -resize 1000x runs/pictures/top_floorplan.png
+	convert $(TOP_BUILD)/pictures/route.png -resize 1200x runs/pictures/top_route.png
+	convert $(TOP_BUILD)/pictures/clock.png -resize 1000x runs/pictures/top_clock.png
 
 # placed slice gate: constraints in every mode, macros and supplies
 .PHONY: slice-gate

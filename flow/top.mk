@@ -45,6 +45,7 @@ top_corner_env = $(top_layout_env) LIBERTY_SLOW='$(TOP_LIBERTY_SLOW)' LIBERTY_FA
 	CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) \
 	CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) TREE_SDC=$(TOP_SDC) \
 	CLOCK_SIZES='$(TOP_CLOCK_SIZES)' CLOCK_SIZING_SLEW=$(TOP_CLOCK_SIZING_SLEW) \
+	CLOCK_SPLIT_LENGTH=$(TOP_CLOCK_SPLIT_LENGTH) CLOCK_SPLIT_BUFFER=$(TOP_CLOCK_SPLIT_BUFFER) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BUS_LAYERS=$(TOP_BUS_LAYERS) \
 	BUS_SPREAD='$(TOP_BUS_SPREAD)'
 top_routed_env = $(top_corner_env) SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1
@@ -149,7 +150,8 @@ top-early: $(TOP_BUILD)/3_3_place.odb
 
 # layout pictures
 top-pictures: $(TOP_BUILD)/pictures/floorplan.png $(TOP_BUILD)/pictures/place.png
-top-route-pictures: $(TOP_BUILD)/pictures/cts.png $(TOP_BUILD)/pictures/clock.png $(TOP_BUILD)/pictures/global_route.png
+top-route-pictures: $(TOP_BUILD)/pictures/cts.png $(TOP_BUILD)/pictures/clock.png $(TOP_BUILD)/pictures/global_route.png \
+	$(TOP_BUILD)/pictures/route.png
 
 top_picture = @echo "picture: $@"; mkdir -p $(dir $@) $(TOP_LOGS) && \
 	env $(top_layout_env) PICTURE_DEF=$(<:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -168,6 +170,9 @@ $(TOP_BUILD)/pictures/clock.png: $(TOP_BUILD)/4_cts.odb flow/common/clock_pictur
 	$(subst picture.tcl,clock_picture.tcl,$(top_picture))
 
 $(TOP_BUILD)/pictures/global_route.png: $(TOP_BUILD)/5_1_global_route.odb flow/common/picture.tcl
+	$(top_picture)
+
+$(TOP_BUILD)/pictures/route.png: $(TOP_BUILD)/6_final.odb flow/common/picture.tcl
 	$(top_picture)
 
 # floorplan targets

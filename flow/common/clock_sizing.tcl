@@ -1,5 +1,67 @@
 # Clock driver sizing
 
+# split long clock nets
+# At the top, trunk nets of 150 um and more came out of routing at up to 93 ps though the estimate
+# put them under 42 ps. Where CLOCK_SPLIT_LENGTH is set, a net whose farthest load lies further from
+# its driver than that (um, Manhattan) gets a buffer halfway, twice over.
+set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_SPLIT_LENGTH)] && $::env(CLOCK_SPLIT_LENGTH) ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(CLOCK_SPLIT_LENGTH) * $units}]
+  set split_master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)]
+  set index 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || ![llength $loads]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set far 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      if {$far <= $limit} {
+        continue
+      }
+
+      # move the loads behind a buffer halfway to their centre
+      set buffer [odb::dbInst_create $block $split_master clkbuf_split_$index]
+      set split_net [odb::dbNet_create $block clknet_split_$index]
+      $split_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split_net
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts "clock sizing: pass $pass, $index long clock nets split in all"
+  }
+  detailed_placement
+}
+
 # upsize clock buffers whose loads see a slow edge
 # The tree builder meets its slew aim on its own nets, but the memory feeds hang later loads on the
 # upper nets, and routed wires come out about a quarter slower than the placement estimate. Each
@@ -7,7 +69,6 @@
 # steps up one size in CLOCK_SIZES. Three rounds let a parent catch up with its grown loads.
 set sizes $::env(CLOCK_SIZES)
 set aim $::env(CLOCK_SIZING_SLEW)
-set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set resized 0

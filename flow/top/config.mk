@@ -40,7 +40,11 @@ TOP_CLOCK_WIRE_LAYER = M5
 TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_MAX_SLEW = 50
-# Drivers are then sized until the estimate is under 42 ps, as in the slice.
+# Drivers are then sized until the estimate is under 42 ps, as in the slice. Routed trunks of 150 um
+# and more reached 93 ps where the estimate gave under 42, so clock nets longer than 80 um are split
+# by a buffer first.
+TOP_CLOCK_SPLIT_LENGTH = 80
+TOP_CLOCK_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CLOCK_SIZING_SLEW = 42
 TOP_CLOCK_MAX_SKEW = 30
