@@ -122,9 +122,11 @@ block: block ``POOL_BASE + n`` for the (n+1)-th chunk. ``CHUNKS`` counts them.
 A slice may see the same vertex ID again while its position is still buffered.
 The repeated record is then dropped. Positions of one ID are expected to be
 equal. If they differ, which one is stored is not specified. The order in
-which lines are written, the number of writes of a line and the order between
-the two lanes are free. At the end of the pass, every accepted record's 16
-bytes are in L2 and no other byte has been written.
+which lines are written and the order between the two lanes are free. Before
+the end marker reaches it, a slice writes a line only to make room for another
+of its lines with the same ``id[8:3]``, so a line that no such record follows
+before the end marker is written exactly once. At the end of the pass, every
+accepted record's 16 bytes are in L2 and no other byte has been written.
 
 Render pass records
 ~~~~~~~~~~~~~~~~~~~
@@ -255,7 +257,9 @@ Every burst moves one 64-byte line: two beats of 32 bytes (``len`` 1, ``size``
 5, ``burst`` INCR) at a 64-byte aligned address. The ID is ``{s, slice_id}``
 with s the slice's place on its port (0 to 2) in bits 7 and 6 and the slice's
 own 6-bit ID below. A slice reads with IDs 0 to 31 (one for each miss entry)
-and writes with IDs 32 to 63. Reads with different IDs may complete in any
+and writes with IDs 32 to 63. It numbers its line writes from ``gpu_rst_n`` on,
+across passes, and its n-th write address (n = 0, 1, 2, ...) carries the ID
+32 + (n mod 32). Reads with different IDs may complete in any
 order. Write data follows the order of the write addresses, as AXI4 requires.
 Write strobes mark exactly the bytes of the positions written.
 

@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from bfe_model import BfeModel, Header, pack_indices  # noqa: E402
+from bfe_model import BfeModel, Header, binning_slice, pack_indices  # noqa: E402
 
 TAG_PASS = 0x01
 TAG_END = 0x02
@@ -87,8 +87,11 @@ class CaseFile:
             self._register(OP_EQUAL, offset, value)
 
     # binning pass
-    def binning(self, records, config=(), aborted=False):
-        """records: (lane, vertex_id, position) in the order they are offered."""
+    def binning(self, records, config=(), aborted=False, line_writes=False):
+        """records: (lane, vertex_id, position) in the order they are offered.
+
+        With line_writes, each slice must write every line exactly once, which
+        holds where no two of its lines share an id[8:3] place."""
         self._pass(render=False, aborted=aborted)
         for offset, value in config:
             self.config(offset, value)
@@ -102,6 +105,9 @@ class CaseFile:
                 word |= self.model.writer_chunk[address] << 184
                 self.words.append(word)
             self._checks()
+            if line_writes:
+                for offset, value in sorted(expected_line_writes(self.model, records).items()):
+                    self._register(OP_EQUAL, offset, value)
         return written
 
     # render pass
@@ -151,6 +157,21 @@ class CaseFile:
         lines = [FIRST_LINE] + [f"{word:x}" for word in self.words]
         path.write_text("\n".join(lines) + "\n")
         print(f"{path}: {self.passes} passes, {len(self.words)} words")
+
+
+def expected_line_writes(model, records):
+    """LINE_WRITES of each slice when every line is written only at the end marker."""
+    lines = [set() for _ in range(6)]
+    for _, vid, _ in records:
+        if (vid >> 16) & 0xFFFF == model.id_window:
+            lines[binning_slice(vid)].add((vid >> 2) & 0x3FFF)
+    expected = {}
+    for k, slice_lines in enumerate(lines):
+        places = [(line >> 1) & 0x3F for line in slice_lines]
+        if len(set(places)) != len(places):
+            raise ValueError(f"slice {k}: two lines share an id[8:3] place")
+        expected[0x100 * (k + 1) + 0x1C] = len(slice_lines)
+    return expected
 
 
 # stimulus helpers
@@ -623,6 +644,14 @@ def case_binning(folder):
     positions2 = make_positions(rng, ids2)
     records2 = [(rng.randrange(2), vid, positions2[vid]) for vid in ids2]
     case.binning(records2, config=[(0x008, window2), (0x00C, 0xFFFFFF0 - 0x10)])
+
+    # every line of chunks 0 to 2, slots 0 and 1 of all lines before slots 2 and 3
+    window3 = 0x0043
+    ids3 = [vertex_id(window3, chunk, 4 * line + slot) for pair in ((0, 1), (2, 3))
+            for chunk in range(3) for line in range(64) for slot in pair]
+    positions3 = make_positions(rng, ids3)
+    records3 = [(k % 2, vid, positions3[vid]) for k, vid in enumerate(ids3)]
+    case.binning(records3, config=[(0x008, window3), (0x00C, 0x0125000)], line_writes=True)
     case.write(folder)
 
 

@@ -297,6 +297,8 @@ module bfe_tb;
   lane_record_t lane_records [2][RECORDS_MOST];
   int lane_head [2];
   int lane_tail [2];
+  // first record of each lane held back
+  int lane_hold [2];
 
   function automatic int lane_left(int lane);
     return lane_tail[lane] - lane_head[lane];
@@ -324,6 +326,7 @@ module bfe_tb;
       lane_gap_count[lane] = 0;
       lane_head[lane] = 0;
       lane_tail[lane] = 0;
+      lane_hold[lane] = RECORDS_MOST;
     end
     lane_enable = 0;
     lane_gap = 0;
@@ -366,7 +369,7 @@ module bfe_tb;
       end else if (!offered) begin
         bit go;
         go = 0;
-        if (lane_left(lane) > 0) begin
+        if (lane_left(lane) > 0 && lane_head[lane] < lane_hold[lane]) begin
           lane_record_t head;
           head = lane_records[lane][lane_head[lane]];
           go = lane_taken[1 - lane] >= int'(head.wait_other) && beats_seen >= int'(head.wait_beats);
@@ -917,6 +920,7 @@ module bfe_tb;
     for (int lane = 0; lane < 2; lane++) begin
       lane_head[lane] = 0;
       lane_tail[lane] = 0;
+      lane_hold[lane] = RECORDS_MOST;
       lane_taken[lane] = 0;
     end
     for (int r = 0; r < 6; r++) begin
@@ -1168,8 +1172,16 @@ module bfe_tb;
                    $sformatf("pass %0d register", pass_number));
         if (register_checks[k].value != 0 && register_checks[k].offset != REG_CHUNKS
             && register_checks[k].offset[7:0] != SLICE_TRIANGLES[7:0]
-            && !(register_checks[k].offset >= 12'h100 && register_checks[k].offset[7:0] == SLICE_LINE_READS[7:0]))
+            && !(register_checks[k].offset >= 12'h100 && register_checks[k].offset[7:0] == SLICE_LINE_READS[7:0])
+            && !(register_checks[k].offset >= 12'h100 && register_checks[k].offset[7:0] == SLICE_LINE_WRITES[7:0]))
           any_error = 1;
+
+        // compare line writes seen at the L2 port as well
+        if (register_checks[k].offset >= 12'h100 && register_checks[k].offset[7:0] == SLICE_LINE_WRITES[7:0]
+            && line_writes[int'(register_checks[k].offset[11:8]) - 1] != int'(register_checks[k].value))
+          fail($sformatf("pass %0d: slice %0d wrote %0d lines to L2, expected %0d", pass_number,
+                         int'(register_checks[k].offset[11:8]) - 1,
+                         line_writes[int'(register_checks[k].offset[11:8]) - 1], register_checks[k].value));
       end else if (register_checks[k].op == OP_NONZERO) begin
         reg_read(register_checks[k].offset, value);
         if (value == 0)

@@ -68,6 +68,9 @@ module bfe_tb_l2 #(
   logic [1:0] rresp_q;
   logic rlast_q;
 
+  // writes of each slice on the port since gpu_rst_n, for the ID order
+  int write_number [3];
+
   request_t burst;
   logic burst_active;
   int burst_beat;
@@ -154,6 +157,8 @@ module bfe_tb_l2 #(
     aw_waiting = 0;
     w_waiting = 0;
     ar_waiting = 0;
+    for (int s = 0; s < 3; s++)
+      write_number[s] = 0;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -174,6 +179,8 @@ module bfe_tb_l2 #(
       ar_waiting <= 0;
       writes_open[PORT] = 0;
       reads_open[PORT] = 0;
+      for (int s = 0; s < 3; s++)
+        write_number[s] = 0;
     end else begin
       // check held requests
       if (aw_waiting && (!awvalid || awid != awid_last || awaddr != awaddr_last))
@@ -217,6 +224,14 @@ module bfe_tb_l2 #(
           fail($sformatf("l2_%0d: write burst len %0d size %0d burst %0d address %h", PORT, awlen, awsize, awburst, awaddr));
         if (awid[7:6] == 2'd3 || awid[5:0] < 6'd32)
           fail($sformatf("l2_%0d: write ID %h", PORT, awid));
+
+        // check that write n of a slice carries ID 32 + (n mod 32)
+        if (awid[7:6] != 2'd3) begin
+          if (awid[5:0] != 6'(32 + write_number[awid[7:6]] % 32))
+            fail($sformatf("l2_%0d: write %0d of slice %0d since gpu_rst_n has ID %0d, expected %0d", PORT,
+                           write_number[awid[7:6]], slice_of(awid), awid[5:0], 32 + write_number[awid[7:6]] % 32));
+          write_number[awid[7:6]]++;
+        end
         request.id = awid;
         request.address = awaddr;
         request.due = 0;

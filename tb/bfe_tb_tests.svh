@@ -180,6 +180,34 @@
     hold_responses[1] = 0;
     pass_wait_done(20000);
     pass_check();
+
+    // Offer the first half of each lane, which holds slots 0 and 1 of every
+    // line, and the rest after a pause. No two lines of a slice share an
+    // id[8:3] place, so no line may be written before the end marker and each
+    // exactly once.
+    $display("[%0t] lines completed after a pause of 400 cycles", $time);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    write_latency_min = 4;
+    write_latency_max = 30;
+    pass_load(2);
+    pass_configure();
+    for (int lane = 0; lane < 2; lane++)
+      lane_hold[lane] = lane_tail[lane] / 2;
+    pass_start();
+    while (lane_head[0] < lane_hold[0] || lane_head[1] < lane_hold[1])
+      @(posedge gpu_clk);
+    wait_gpu(400);
+    for (int k = 0; k < 6; k++) begin
+      if (line_writes[k] != 0)
+        fail($sformatf("slice %0d wrote %0d lines before the end marker with no place shared", k, line_writes[k]));
+    end
+    for (int lane = 0; lane < 2; lane++)
+      lane_hold[lane] = RECORDS_MOST;
+    pass_wait_fed(20000);
+    pass_request_end();
+    pass_wait_done(20000);
+    pass_check();
   endtask
 
   // ------------------------------------------------------------------
