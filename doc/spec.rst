@@ -634,6 +634,23 @@ pass must wait for one L2 round trip (60 to 120 cycles) whatever the design,
 so that wait belongs to the latency and is left out of the rate. The run also
 prints the rate counted from each slice's first packet, which includes it.
 
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit 9f27cdc, after the east-edge
+stages and the read intakes that the top's routes called for. At freeze the
+slice outline is 234.52 x 157.14 um (aspect 1.49) around a core of 232.36 x
+154.98 um, planned at 50.0% utilization, 51.7% once placed and 53.1% once
+routed and repaired (fill cells aside, run slice-closure-2). The top's die is
+728.73 x 458.73 um (aspect 1.59), with the slices in two rows, channels of
+10.42 um and a spine of 140.13 um. A later change to the RTL needs a reason from
+a report, a review or a failing test, and its run is recorded with the project.
+
+Note that the routed slice already stands at 53.1%, so the final drop's 8% of
+slice logic will not fit within 54% as the base was planned. The final
+revision will have to recover area (repair buffers, the retire queue's
+registers) inside the frozen outline.
+
 Final RTL drop
 --------------
 
@@ -641,9 +658,10 @@ The final revision adds a tile-bounds reject in each slice. The x and y of
 each new vertex are converted from FP32 to 16.8 fixed point as the vertex
 enters its lane, and a triangle whose three vertices all lie beyond one edge of
 the current tile is dropped and counted in ``REJECTED``. It costs about 8% more
-slice logic and one cycle of latency. The base design leaves room for it: 54%
-utilization in the same outline, one spare cycle of latency, tile x and y in
-the packet header, and ``REJECT_CTRL`` and ``REJECTED`` in the register window.
+slice logic and one cycle of latency. The base design leaves one spare cycle
+of latency, tile x and y in the packet header, and ``REJECT_CTRL`` and
+``REJECTED`` in the register window. It leaves less area than planned (see RTL
+freeze).
 Outlines, pins, memory placement, the top floorplan and the keep-out stay
 frozen. The change is a patch in ``eco/`` that make applies to a copy, with its
 own sign-off configurations that use the same limits and a ``[frozen]`` table.

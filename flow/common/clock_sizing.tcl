@@ -3,7 +3,7 @@
 # split long clock nets
 # At the top, trunk nets of 150 um and more came out of routing at up to 93 ps though the estimate
 # put them under 42 ps. Where CLOCK_SPLIT_LENGTH is set, a net whose farthest load lies further from
-# its driver than that (um, Manhattan) gets a buffer halfway, twice over.
+# its driver than that (um, Manhattan) gets buffers halfway, twice over.
 set block [ord::get_db_block]
 if {[info exists ::env(CLOCK_SPLIT_LENGTH)] && $::env(CLOCK_SPLIT_LENGTH) ne ""} {
   set units [$block getDbUnitsPerMicron]
@@ -29,35 +29,47 @@ if {[info exists ::env(CLOCK_SPLIT_LENGTH)] && $::env(CLOCK_SPLIT_LENGTH) ne ""}
       }
       lassign [$driver getAvgXY] found driver_x driver_y
       set far 0
-      set sum_x 0
-      set sum_y 0
       foreach iterm $loads {
         lassign [$iterm getAvgXY] found x y
         set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-        incr sum_x $x
-        incr sum_y $y
       }
       if {$far <= $limit} {
         continue
       }
 
-      # move the loads behind a buffer halfway to their centre
-      set buffer [odb::dbInst_create $block $split_master clkbuf_split_$index]
-      set split_net [odb::dbNet_create $block clknet_split_$index]
-      $split_net setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $split_net
+      # Move the loads behind buffers halfway to their centre, one buffer for each half of the
+      # loads along the longer side of their spread, so that neither new net spans the old one.
+      set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+      set xs [lmap point $points {lindex $point 1}]
+      set ys [lmap point $points {lindex $point 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {([llength $points] + 1) / 2}]
+      set groups [list [lrange $points 0 [expr {$half - 1}]]]
+      if {[llength $points] > 1} {
+        lappend groups [lrange $points $half end]
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $split_net
-      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr index
+      foreach group $groups {
+        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$index]
+        set split_net [odb::dbNet_create $block clknet_split_$index]
+        $split_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+          lassign $point iterm x y
+          $iterm disconnect
+          $iterm connect $split_net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split_net
+        $buffer setLocation [expr {($driver_x + $sum_x / [llength $group]) / 2}] [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+      }
     }
-    puts "clock sizing: pass $pass, $index long clock nets split in all"
+    puts "clock sizing: pass $pass, $index split buffers in all"
   }
   detailed_placement
 }

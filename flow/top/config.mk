@@ -41,9 +41,9 @@ TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_MAX_SLEW = 50
 # Drivers are then sized until the estimate is under 42 ps, as in the slice. Routed trunks of 150 um
-# and more reached 93 ps where the estimate gave under 42, so clock nets longer than 80 um are split
-# by a buffer first.
-TOP_CLOCK_SPLIT_LENGTH = 80
+# and more reached 93 ps where the estimate gave under 42, so clock nets longer than 60 um are split
+# first. At 80 um a BUFx24 net of 72 um with six loads spread over 84 um still reached 61.1 ps.
+TOP_CLOCK_SPLIT_LENGTH = 60
 TOP_CLOCK_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CLOCK_SIZING_SLEW = 42
