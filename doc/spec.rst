@@ -518,7 +518,7 @@ own output budget, and the stage-to-pin path has the 525 ps above for a few
 microns of wire. The stage adds one cycle of latency (8 in the base, 9 with the
 reject) and 4,620 registers. The two entries are written and read in turn, each
 behind a clock gate, so a bit costs two registers and a multiplexer, and the
-top's synthesized netlist has 41,677 cells against the sign-off bar of 42,000.
+top's synthesized netlist has 41,372 cells against the sign-off bar of 42,000.
 
 The same route left -93.3 ps from ``l2_0_rid`` to the read splitters, because
 the ID decode and the splitter's slot multiplexer followed about 170 um of wire
@@ -701,8 +701,8 @@ Measured results
 ----------------
 
 The base revision's figures below come from the runs recorded with the
-project (run names in brackets). Layout slacks rest on the memories' typical
-views and are estimates. The final revision is not built yet.
+project (run names in brackets) at commit ba0cfcf. Layout slacks rest on the
+memories' typical views and are estimates. The final revision is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -713,37 +713,37 @@ views and are estimates. The final revision is not built yet.
      - Final
    * - Triangles a cycle, lowest slice (workload run)
      - at least 0.8
-     - 0.812 sustained, 0.797 from the first packet (bench at commit 39709f6)
+     - 0.813 sustained (signoff-slice-3)
      - not built
    * - Hit latency (latency run)
      - at most 9 cycles
-     - 7 cycles (bench at commit 39709f6)
+     - 8 cycles (signoff-slice-3)
      - not built
    * - Slice cells and utilization
      - 50%, at most 54% final
-     - 41,692 cells, 50.0% planned, 52% placed (slice-place-2)
+     - 41,679 cells at synthesis, 50.0% planned, 51.7% placed, 53.1% routed (slice-closure-2)
      - not built
-   * - Setup WNS, slice and top, slow corner
+   * - Setup WNS, slow corner
      - 0 ps or better
-     - slice +64.1 ps routed (slice-closure-1); top +57.1 ps placed, -263.2 ps on a trial global route (top-place-1)
+     - slice +64.7 ps in the sign-off command's timing (signoff-slice-3); top +4.2 ps in the flow's extracted timing (top-route-6)
      - not built
    * - Hold WNS, fast corner
      - 0 ps or better
-     - slice +9.4 ps in the sign-off command's timing (slice-closure-1); top +10.4 ps at global route (top-global-route-1)
+     - slice +9.2 ps (signoff-slice-3); top +9.2 ps in the flow (top-route-6)
      - not built
-   * - ``tri0`` and ``tri3`` port path spare
+   * - ``tri0`` and ``tri3`` to their east-edge stages
      - at least 60 ps
-     - 59.5 and 57.1 ps placed, -260.2 and -245.6 ps on a trial global route (top-place-1)
+     - 397.1 and 517.4 ps on global routes (top-route-4)
      - not built
    * - Static IR drop, slice and top
      - 1.0% and 1.5%
-     - not run
+     - slice 0.80% (signoff-slice-3)
      - not built
    * - SLVT share of cells
      - at most 25%
-     - slice 3.2%, top 21.9% (slice-place-1, top-place-1)
+     - slice 3.2%, top 17.4% (slice-closure-2, top-route-6)
      - not built
    * - DRC and LVS
      - sign-off clean
-     - not run; the routed slice has no router marker (slice-closure-1)
+     - slice clean, LVS by tracing the GDS's metal to the cells' pins (signoff-slice-3)
      - not built

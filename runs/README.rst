@@ -140,6 +140,127 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 
      - 
      - `bench_and_mutants.rst`
+   * - slice-closure-2
+     - e8ae5a3
+     - ``bfe_slice``
+     - synthesis to GDS and views, clock drivers sized
+     - +63.0 (flow, SS)
+     - 0
+     - +9.3 (flow, FF)
+     - none
+     - 0 router markers
+     - 234.52 x 157.14 um, 53.1%
+     - `slice_signoff.rst`
+   * - signoff-slice-1
+     - e8ae5a3
+     - ``bfe_slice``
+     - whole sign-off, mixed tree
+     - +64.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - drc pass
+     - 41,679 cells at synthesis
+     - `slice_signoff.rst`
+   * - signoff-slice-2
+     - 581c59f
+     - ``bfe_slice``
+     - whole sign-off with --record, OPEN on mutants
+     - +64.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - drc pass
+     - 
+     - `slice_signoff.rst`
+   * - signoff-slice-3
+     - 126a953
+     - ``bfe_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +64.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - drc pass, IR 0.80%
+     - 
+     - `slice_signoff.rst`
+   * - top-route-1
+     - 6fa7ef1
+     - ``bfe_top``
+     - east-edge stages as skid buffers, global route
+     - -1.6
+     - -1.6
+     - +10.3 (FF)
+     - over 115% in 5% of the die
+     - not routed
+     - 49,938 cells at synthesis
+     - `top_route.rst`
+   * - top-route-2
+     - 23d051e
+     - ``bfe_top``
+     - clock-gated stages, global route
+     - -13.9
+     - -24.1
+     - +10.2 (FF)
+     - 
+     - not routed
+     - 41,677 cells at synthesis
+     - `top_route.rst`
+   * - top-route-3
+     - 9f27cdc
+     - ``bfe_top``
+     - detailed route, buses on M6 and M7
+     - +21.7 (global route)
+     - 0
+     - +11.0 (FF)
+     - 
+     - 575,162 markers, stopped
+     - 
+     - `top_route.rst`
+   * - top-route-trial
+     - 9f27cdc
+     - ``bfe_top``
+     - detailed route, buses on M4 to M7
+     - +16.1 (global route)
+     - 0
+     - +11.5 (FF)
+     - 
+     - 327,128 markers, stopped
+     - 
+     - `top_route.rst`
+   * - top-route-4
+     - 393fa63
+     - ``bfe_top``
+     - synthesis to GDS, buses on M2 to M7
+     - +30.3 (extracted)
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
+   * - top-route-5
+     - edabb73
+     - ``bfe_top``
+     - synthesis to GDS, clock nets over 80 um split
+     - +5.5 (extracted)
+     - 0
+     - +6.5 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
+   * - top-route-6
+     - ba0cfcf
+     - ``bfe_top``
+     - synthesis to GDS, long clock nets split
+     - +4.2 (extracted)
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um, 70.8%
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -1,0 +1,154 @@
+Top to GDS
+==========
+
+These runs took the top from synthesis to GDS against the routed slice's
+views (commits 6fa7ef1 to ba0cfcf, runs top-route-1 to top-route-6).
+
+East-edge stages
+----------------
+
+top-global-route-1 had left -76.2 ps on ``tri0`` and -65.3 ps on ``tri3``,
+below the 60 ps spare that the plan set for its fallback, and -93.3 ps from
+``l2_0_rid`` into the read splitters' slot multiplexers. Each ``tri`` bus now
+passes a two-entry register stage and each arbiter's R channel a read intake of
+the same kind (see the specification, section Port budgets). Built as skid
+buffers, these took the top's synthesized netlist to 49,938 cells against the
+sign-off bar of 42,000. Rebuilt with two clock-gated entries written and read
+in turn, a bit costs two registers and one multiplexer, and the netlist has
+41,677 cells. A first global route then missed by 13.9 ps from ``l2_0_rvalid``
+to the read intake's clock-gate enable, whose clock arrives ahead of the
+registers'. Since the entry at the write pointer is free whenever ready is high,
+it now loads on ready alone.
+
+Clock balance
+-------------
+
+The routed slice's views tabulate the clock arrival against the pin slew, so
+the placement constraints read no insertion delay from them at first. They now
+read 279.0 ps (slow) and 173.8 ps (fast) at 20 ps. The tree stage had also read
+the plain constraints over the placement ones, which left the slice pins at the
+placement latency during the tree stage's repair; it now starts from the plain
+constraints. After the tree, the slices' registers arrive 25 to 36 ps after
+the mean of the top's registers (546.7 ps at the slow corner).
+
+Bus layers
+----------
+
+With every bus net held to M6 and M7, global route ended at -1.6 ps with no
+gcell edge over its tracks, but the router left 575,162 markers, 319,231 of
+them shorts on M6 in the spine, and stopped after one pass. Held to M4 to M7
+from the same clock tree, it still left 327,128 and rose again. With the full
+M2 to M7 range it ended its first call with none, in about six minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route, slow setup
+     - Router markers
+   * - top-route-1
+     - stages as skid buffers, buses on M6 and M7
+     - -1.6 ps
+     - not routed (49,938 cells)
+   * - top-route-2
+     - clock-gated stages
+     - -13.9 ps
+     - not routed
+   * - top-route-3
+     - entries load on ready
+     - +21.7 ps
+     - 575,162, stopped
+   * - trial
+     - buses on M4 to M7
+     - +16.1 ps
+     - 327,128 and rising, stopped
+   * - top-route-4
+     - buses on M2 to M7
+     - +33.3 ps
+     - 0
+   * - top-route-5
+     - clock nets over 80 um split
+     - +5.6 ps
+     - 0
+   * - top-route-6
+     - clock nets over 60 um split by halves
+     - +9.3 ps
+     - 0
+
+Clock slew
+----------
+
+The project's clock check failed on top-route-4: four trunk pins of gpu_clk at
+61.0 to 93.1 ps at the slow corner (90.6 ps typical). The worst, the input of
+``clkbuf_2_0_0_gpu_clk``, hangs on a net of 186 um from a BUFx24 that the
+placement estimate had put under 42 ps; the router took it over M6 and M7.
+Clock nets whose farthest load lies more than 80 um from the driver were then
+split by a buffer halfway (top-route-5, 50 buffers). That left one pin at 61.1
+ps, on a leaf net of 72 um whose six loads spread over 84 um. In top-route-6 the
+split length is 60 um, and each half of a net's loads, along the longer side
+of their spread, gets its own buffer (143 buffers).
+
+.. code-block:: text
+
+          mode       corner         pins       buffer         gate     register       memory    insertion
+   top-route-4, gpu_clk
+          func         slow        16157         93.1         50.8         44.1         41.3  564.8-612.6
+   top-route-6, gpu_clk
+          func         slow        16311         44.0         32.6         44.1         20.3  703.7-824.4
+          func      typical        16311         38.2         24.0         33.1         17.4  529.8-624.9
+          func         fast        16311         36.4         20.6         29.4         16.4  431.3-511.7
+
+The splits lengthen the tree: the top's registers now sit 690.9 ps after the
+clock pin on the mean at the slow corner, and the slices' registers within
+-30.1 to +18.8 ps of that mean.
+
+Result
+------
+
+top-route-4, from synthesis to GDS in 7 minutes 23 seconds at eight threads,
+and top-route-6 (commit ba0cfcf) with the split clock nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-route-4 setup, slow
+     - hold, fast
+     - top-route-6 setup, slow
+     - hold, fast
+   * - Clock tree
+     - +6.0 ps
+     - +10.0 ps
+     - +1.0 ps
+     - +10.0 ps
+   * - Global route
+     - +33.3 ps
+     - +11.6 ps
+     - +9.3 ps
+     - +10.2 ps
+   * - Routed and extracted
+     - +30.3 ps
+     - +8.8 ps
+     - +4.2 ps
+     - +9.2 ps
+
+Path groups on top-route-4's global routes at the slow corner:
+
+.. code-block:: text
+
+   tri0, slice 0 to east-edge stage      397.1 ps
+   tri0, east-edge stage to slice 0      448.4 ps
+   tri3, slice 3 to east-edge stage      517.4 ps
+   tri ports                              33.3 ps  g_tri_stage[3].u_stage.read_pointer -> tri3_data[374]
+   AXI, slice 0 to arbiter               127.9 ps
+   lanes to slices                       122.1 ps
+   L2 ports                               47.9 ps  gpu_rst_n -> l2_0_bready
+
+The placed top has 70,195 cells besides taps and slices (RVT 53,762, LVT
+8,082, SLVT 8,351), so the design as placed holds about 350,000 cells with the
+six slices, more than twice the 158,000 of the specification's estimate. The
+keep-out column carries 580 nets on M2, 759 on M4 and 2,123 on M6 against
+2,684, 2,155 and 7,168 tracks. The GDS has 283 cells, with the memories as
+black boxes. Not run here: flat timing and the whole sign-off, which follow in
+``top_signoff.rst``.
