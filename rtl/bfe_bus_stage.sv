@@ -25,14 +25,15 @@ module bfe_bus_stage #(
   logic             give;
   logic [1:0]       entry_valid_next;
   logic [1:0]       entry_clk;
-  logic [WIDTH-1:0] entry_data [2];
+  logic [WIDTH-1:0] entry_data0;
+  logic [WIDTH-1:0] entry_data1;
 
   assign take = in_valid & in_ready;
   assign give = out_valid & out_ready;
 
   assign out_valid = entry_valid[read_pointer];
   assign out_flag  = entry_flag[read_pointer];
-  assign out_data  = entry_data[read_pointer];
+  assign out_data  = read_pointer ? entry_data1 : entry_data0;
 
   // entry state
   always_comb begin
@@ -65,17 +66,26 @@ module bfe_bus_stage #(
   // entry data
   // While ready is high the entry at the write pointer is free, so it loads on ready alone. That
   // keeps the incoming valid, which crosses the die, off the clock gate's enable.
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    bfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_ready && write_pointer == 1'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
+  bfe_clock_gate u_gate0 (
+    .clk         (clk),
+    .enable      (in_ready && !write_pointer),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk[0])
+  );
 
-    always_ff @(posedge entry_clk[e]) begin
-      entry_data[e] <= in_data;
-    end
+  bfe_clock_gate u_gate1 (
+    .clk         (clk),
+    .enable      (in_ready && write_pointer),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk[1])
+  );
+
+  always_ff @(posedge entry_clk[0]) begin
+    entry_data0 <= in_data;
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    entry_data1 <= in_data;
   end
 
 endmodule

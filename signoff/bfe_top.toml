@@ -135,6 +135,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the top's chains stitched after global placement"
 
+# fixed burst fields and unread bus bits
+[[allow]]
+what = "constant_output"
+names = ["l2_0_awlen", "l2_0_awsize", "l2_0_awburst", "l2_0_arlen", "l2_0_arsize", "l2_0_arburst",
+         "l2_1_awlen", "l2_1_awsize", "l2_1_awburst", "l2_1_arlen", "l2_1_arsize", "l2_1_arburst"]
+reason = "every burst moves one 64-byte line in two 32-byte INCR beats, so length, size and burst type are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bit 1 alone tells a transfer (NONSEQ, SEQ) from no transfer (IDLE, BUSY), and the slave treats SEQ as NONSEQ and BUSY as IDLE"
+
 # coverage
 [[coverage.exclude]]
 module = "bfe_bin_writer"
