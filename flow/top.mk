@@ -124,10 +124,22 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/common/route.
 	$(call layout,flow/common/route.tcl,$(TOP_LOGS)/5_2_route.log,$(top_routed_env) INPUT_DB=$< \
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS))
 
+# repair on the extracted routes, and route the touched nets again
+# Only setup and hold are repaired: slew and load repair buffers long nets over the slices for
+# edges that no limit asks for. The first routed top held -0.8 ps of hold at the fast corner.
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_REPAIRS ?= setup hold
+TOP_ECO_HOLD_MARGIN ?= 5
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/markers.tcl $(TOP_CORNERS)
+	$(call layout,flow/common/eco.tcl,$(TOP_LOGS)/5_3_eco.log,$(top_routed_env) INPUT_DB=$< \
+		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+
 # fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl $(TOP_CORNERS)
 	$(call layout,flow/common/finish.tcl,$(TOP_LOGS)/6_final.log,$(top_routed_env) INPUT_DB=$< \
 		FILL_CELLS='$(TOP_FILL_CELLS)')
 

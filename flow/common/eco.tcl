@@ -31,11 +31,18 @@ proc repair_round {round markers} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # repair slew, load, setup and hold
+  # repair slew, load, setup and hold, as ECO_REPAIRS lists
+  set repairs [setting ECO_REPAIRS {design setup hold}]
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {"design" in $repairs} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
 
   # legalize only the new and resized cells
   set held {}
