@@ -701,7 +701,7 @@ Measured results
 ----------------
 
 The base revision's figures below come from the runs recorded with the
-project (run names in brackets) at commit ba0cfcf. Layout slacks rest on the
+project (run names in brackets) at commit 66e7dfc. Layout slacks rest on the
 memories' typical views and are estimates. The final revision is not built yet.
 
 .. list-table::
@@ -725,11 +725,11 @@ memories' typical views and are estimates. The final revision is not built yet.
      - not built
    * - Setup WNS, slow corner
      - 0 ps or better
-     - slice +64.7 ps in the sign-off command's timing (signoff-slice-3); top +4.2 ps in the flow's extracted timing (top-route-6)
+     - slice +64.7 ps in the sign-off command's timing (signoff-slice-3); top +16.2 ps in the flow's extracted timing (top-route-7)
      - not built
    * - Hold WNS, fast corner
      - 0 ps or better
-     - slice +9.2 ps (signoff-slice-3); top +9.2 ps in the flow (top-route-6)
+     - slice +9.2 ps (signoff-slice-3); top +9.8 ps in the flow (top-route-7)
      - not built
    * - ``tri0`` and ``tri3`` to their east-edge stages
      - at least 60 ps
@@ -741,7 +741,7 @@ memories' typical views and are estimates. The final revision is not built yet.
      - not built
    * - SLVT share of cells
      - at most 25%
-     - slice 3.2%, top 17.4% (slice-closure-2, top-route-6)
+     - slice 3.2%, top 15.3% (slice-closure-2, top-route-7)
      - not built
    * - DRC and LVS
      - sign-off clean

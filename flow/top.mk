@@ -212,6 +212,8 @@ FLAT_SOURCE ?= build/signoff
 FLAT_DIR = build/flat
 FLAT_LIBERTY_slow = $(call top_liberty,SS) $(SLICE_MACRO_LIBS)
 FLAT_LIBERTY_fast = $(filter-out %_250407.lib.gz,$(call top_liberty,FF)) $(SLICE_MACRO_LIBS)
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
 FLAT_REPORTS = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).txt))
 
 .PHONY: flat-timing
@@ -227,5 +229,5 @@ $(FLAT_REPORTS): $(FLAT_DIR)/%.txt: flow/top/flat_timing.tcl $(TOP_SDC) \
 	$(call layout,flow/top/flat_timing.tcl,$(FLAT_DIR)/$*.log,LIBERTY='$(FLAT_LIBERTY_$(word 2,$(subst _, ,$*)))' \
 		SDC=$(TOP_SDC) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 		TOP_NETLIST=$(FLAT_SOURCE)/bfe_top/layout/final.v SLICE_NETLIST=$(FLAT_SOURCE)/bfe_slice/layout/final.v \
-		TOP_SPEF=$(FLAT_SOURCE)/bfe_top/parasitics/$(word 2,$(subst _, ,$*)).spef \
-		SLICE_SPEF=$(FLAT_SOURCE)/bfe_slice/parasitics/$(word 2,$(subst _, ,$*)).spef)
+		TOP_SPEF=$(FLAT_SOURCE)/bfe_top/parasitics/$(FLAT_SPEF_$(word 2,$(subst _, ,$*))).spef \
+		SLICE_SPEF=$(FLAT_SOURCE)/bfe_slice/parasitics/$(FLAT_SPEF_$(word 2,$(subst _, ,$*))).spef)

@@ -261,6 +261,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um, 70.8%
      - `top_route.rst`
+   * - top-route-7
+     - 66e7dfc
+     - ``bfe_top``
+     - synthesis to GDS, plain stage registers, routed repair
+     - +16.2 (extracted)
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -2,7 +2,7 @@ Top to GDS
 ==========
 
 These runs took the top from synthesis to GDS against the routed slice's
-views (commits 6fa7ef1 to ba0cfcf, runs top-route-1 to top-route-6).
+views (commits 6fa7ef1 to 66e7dfc, runs top-route-1 to top-route-7).
 
 East-edge stages
 ----------------
@@ -74,6 +74,10 @@ M2 to M7 range it ended its first call with none, in about six minutes.
    * - top-route-6
      - clock nets over 60 um split by halves
      - +9.3 ps
+     - 0
+   * - top-route-7
+     - stage entries as plain registers, routed repair
+     - +38.6 ps
      - 0
 
 Clock slew
@@ -152,3 +156,18 @@ keep-out column carries 580 nets on M2, 759 on M4 and 2,123 on M6 against
 2,684, 2,155 and 7,168 tracks. The GDS has 283 cells, with the memories as
 black boxes. Not run here: flat timing and the whole sign-off, which follow in
 ``top_signoff.rst``.
+
+Plain stage registers and routed repair
+---------------------------------------
+
+The sign-off command's rtl check could not read the stage as written: its two
+entries, an unpacked array written from a generate loop, became an inferred
+memory. The entries are now two plain registers behind two written-out clock
+gates (commit 4a400f0). That top (top-route-7) routed at +16.6 ps setup and
+-0.8 ps hold at the fast corner. A routed repair stage, the slice's with setup
+and hold repair only, rerouted 5,252 nets in one round with no marker left:
+
+.. code-block:: text
+
+   5_3_routed   slow, setup 16.6 (TNS 0.0), hold 13.9; fast, setup 201.4, hold -0.8 (TNS -0.8)
+   5_3_eco_1    slow, setup 16.2 (TNS 0.0), hold 35.7; fast, setup 201.4, hold 9.8 (TNS 0.0)

@@ -42,6 +42,39 @@ def main():
         layout.read(path)
         print(f"merge: read {path}")
 
+    # Place each block again where the DEF puts it. For a mirrored block whose layout replaced its
+    # abstract, the DEF reader took the DEF location as the origin, which left a north-row slice of
+    # the top a slice height below its place.
+    sizes = {}
+    for path in args.lef:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if re.search(r"CLASS BLOCK", body) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    places = {}
+    with open(args.def_file) as handle:
+        components = handle.read().split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
+    for master, x, y in re.findall(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
+        if master in sizes:
+            places.setdefault(master, []).append((int(x), int(y)))
+    def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(2000000)).group(1))
+    scale = 1.0 / (def_units * layout.dbu)
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in sizes:
+            continue
+        width, height = (round(v / layout.dbu) for v in sizes[name])
+        placed = inst.trans * db.Box(0, 0, width, height)
+        spots = [db.Point(round(x * scale), round(y * scale)) for x, y in places[name]]
+        spot = next((p for p in spots if p == placed.p1 or p == inst.trans.disp), None)
+        if spot is None:
+            print(f"merge: no DEF place for a {name} at {placed.p1}", file=sys.stderr)
+            return 1
+        if spot != placed.p1:
+            inst.transform(db.Trans(spot - placed.p1))
+            print(f"merge: {name} moved to its place at {spot}")
+
     # keep the top cell's tree alone
     merged = db.Layout()
     merged.dbu = layout.dbu

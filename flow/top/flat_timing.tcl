@@ -12,13 +12,6 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design bfe_top
 
-# read the constraints of the mode behind the built trees
-set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-set ::env(SIGNOFF_ROLE) $::env(FLAT_CORNER)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # read the top's parasitics and each slice copy's
 read_spef $::env(TOP_SPEF)
 set slices [get_cells -filter "ref_name == bfe_slice" *]
@@ -26,6 +19,15 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 puts "flat: [llength $slices] slice copies read with their parasitics"
+
+# read the constraints of the mode behind the built trees
+# They follow the parasitics, because the port budgets count from the mean clock arrival at the
+# registers, which the constraints compute as they are read.
+set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+set ::env(SIGNOFF_ROLE) $::env(FLAT_CORNER)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # report the worst paths and the worst slack of each kind
 set report [open $::env(FLAT_REPORT) w]

@@ -1,0 +1,55 @@
+Top sign-off
+============
+
+signoff-top-1 is the whole sign-off run on the top of top-route-7 (commit
+66e7dfc), started after the slice's SIGNOFF PASS. It had run for about two
+hours when this record was written, and the drc, clocks, electrical items
+beyond those below, levels, goals and record checks had not reported. Its
+verdict is therefore not known here.
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench, equiv, coverage, rtl, placement, gatesim
+   PASS  mutants      2 of 2 items passed, 1480 s
+   FAIL  lvs          1 of 3 items passed, 1566 s
+         fail gds/cells: 6 cells differ between the GDS and the database: u_slice0 (bfe_slice) is not
+         at its place in the GDS, ...
+   PASS  power, grid, crossings (16 of 16), macros, parasitics, corners
+   FAIL  electrical   10 of 19 items passed, 6327 s
+         fail slew/func/SS: 30 pins over; worst _045631_/A1 1.125 ns (at most 0.32)
+   FAIL  slack        55 of 63 items passed, 6334 s
+         fail output_setup/shift/SS: -4.4786 ns, gpu_rst_n to l2_1_wvalid; 18 of 3148 endpoints miss
+         fail setup/shift/SS: -0.015413 ns, fabric_rst_n to u_ahb_regs.u_reg_file.read_data[3]$_DFFE_PP_/D
+   FAIL  ir           0 of 2 items passed, 6827 s
+         fail drop/VDD: 3.8423 % (at most 1.5), 26.9 mV at u_slice1 (362.076, 378)
+
+Every func item of slack passes at every corner. The failures and their
+causes, as far as they were read:
+
+- lvs: the GDS merge took the DEF location of each mirrored north-row slice as
+  its origin, so those slices lay 157.14 um low, over the spine. The merge now
+  places every block by its DEF place; a merge of the same DEF puts the three
+  at y 299.43 to 457.49 um. The GDS has not been judged again.
+- electrical: the routed repair stage of the top runs setup and hold repair
+  only. 30 pins, on nets that the router took round the slices, are over the
+  320 ps slew limit.
+- slack: in shift and capture, gpu_rst_n reaches the L2 valid outputs through
+  the port gates with a 5 ns output budget; the path crosses the die from the
+  south edge. The fabric_rst_n path misses by 15.4 ps in those modes.
+- ir: the top's grid is fed over its 67 M7 pin shapes, and the drop peaks over
+  u_slice1 near the north edge, where the L2 pins leave no strap room. 3.84%
+  against the 1.5% of the top's share.
+
+Flat timing
+-----------
+
+The project's flat timing script (``make flat-timing``) was run once on the
+flow's own parasitics of the top (``6_final.spef``) and the slice's sign-off
+parasitics, since signoff-top-1 had written no parasitics yet. In func at the
+slow corner it gave setup -126.2 ps (tri3 output ports) and hold -54.4 ps (L2
+inputs into the read intakes). With all slice registers in the mean clock
+arrival, the top's east-edge stage registers, which the clock splits of
+top-route-6 put up to 120 ps after the top's mean, lose that much of the output
+budget. The other modes and the fast corner were not run.
+
+All five items stand in ``signoff/pending``.

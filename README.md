@@ -11,47 +11,56 @@ of the hardened partition `bfe_slice`.
 
 ## Targets and results
 
-Figures are from commit ba0cfcf and the runs named in `runs/` (layout) or the
+Figures are from commit 66e7dfc and the runs named in `runs/` (layout) or the
 bench at that commit. Layout figures rest on the memories' typical-only timing
 views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup +4.2 ps, hold +9.2 ps (FF) in the flow's extracted timing | signoff-slice-3, top-route-6 |
+| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup +16.2 ps, hold +9.8 ps (FF) in the flow's extracted timing | signoff-slice-3, top-route-7 |
 | Hit latency | at most 9 cycles | 8 cycles (one in the top's east-edge stage) | bench |
 | Triangles a cycle, strip-heavy workload, lowest slice | at least 0.8 | 0.813 sustained | bench, signoff-slice-3 |
-| SLVT share of cells | at most 25% | slice 3.2%, top 17.4% (final layouts) | slice-closure-2, top-route-6 |
+| SLVT share of cells | at most 25% | slice 3.2%, top 15.3% (final layouts) | slice-closure-2, top-route-7 |
 | Slice outline and utilization | about 3:2, 50% at RTL freeze | 234.52 x 157.14 um (1.49); 50.0% planned, 51.7% placed, 53.1% routed | slice-closure-2 |
 | Slice routing layers | M1 to M5 | M1 to M5 | signoff-slice-3 |
-| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-route-6 |
-| Channels between slices | at most 12 um | 10.42 um | top-route-6 |
-| Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-6 |
-| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-6 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top see below | signoff-slice-3 |
+| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-route-7 |
+| Channels between slices | at most 12 um | 10.42 um | top-route-7 |
+| Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
+| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 3.84% VDD, 3.70% VSS (open) | signoff-slice-3, signoff-top-1 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 44.0 ps slow, 38.2 typical | slice-closure-2, top-route-6 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,372 at synthesis | signoff-slice-3 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: see below | signoff-slice-3 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off, lvs, electrical, slack (shift and capture) and ir fail | signoff-slice-3, signoff-top-1 |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 9f27cdc (specification, section RTL freeze).
 Both levels are built from synthesis to GDS by `make`: the slice in about 8
-minutes and the top in about 13 at eight threads. The routed slice passes the
+minutes and the top in about 15 at eight threads. The routed slice passes the
 whole sign-off run (SIGNOFF PASS, run signoff-slice-3), including mutants,
 coverage, gatesim, equivalence, crossings, slack in every mode at both
 corners, clocks, DRC, LVS by tracing and IR drop. The top is routed with no
 router marker and meets setup and hold in the flow's extracted timing
-(top-route-6); its clock trees pass the project's clock check in every mode
+(top-route-7); its clock trees pass the project's clock check in every mode
 and corner.
 
-Open:
+Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top's whole sign-off run and flat timing across the hierarchy are
-  recorded in `runs/top_signoff.rst` with whatever they found.
-- The top's setup margin in the flow is 4.2 ps at the slow corner.
+- The top is not signed off. Its whole sign-off run (signoff-top-1) passed
+  size, structure, design, bench, equivalence, coverage, rtl, gatesim,
+  mutants, crossings, grid, power and every func-mode slack item, and failed
+  lvs (the mirrored north-row slices lay a slice height low in the GDS; the
+  merge script is fixed, the GDS not judged again), electrical (30 pins over
+  the slew limit, up to 1.125 ns), slack in shift and capture (gpu_rst_n to the
+  L2 valid outputs, -4.48 ns) and IR drop (3.84% against 1.5%). Its drc,
+  clocks, levels and record checks had not reported when this was written.
+- Flat timing across the hierarchy fails: -126.2 ps setup and -54.4 ps hold in
+  func at the slow corner, on the flow's top parasitics, because the top's
+  tree places its east-edge stage registers up to 120 ps after the mean clock
+  arrival. The other modes and the fast corner were not run.
 - Both levels are larger than the plan's estimates: the design holds about
   350,000 placed cells with the six slices, against 158,000. Both stay within
-  the locked size bars, the top by 628 cells.
+  the locked size bars.
 - The routed slice stands at 53.1%, so the final drop's 8% of slice logic does
   not fit within its 54% as planned. The final revision is not started.
 - The bench takes about 50 s under the sign-off command, above the 40 s it asks
