@@ -28,9 +28,10 @@ if {[info exists ::env(CLOCK_SPLIT_LENGTH)] && $::env(CLOCK_SPLIT_LENGTH) ne ""}
         continue
       }
       lassign [$driver getAvgXY] found driver_x driver_y
+      set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
       set far 0
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
+      foreach point $points {
+        lassign $point iterm x y
         set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
       }
       if {$far <= $limit} {
@@ -39,7 +40,6 @@ if {[info exists ::env(CLOCK_SPLIT_LENGTH)] && $::env(CLOCK_SPLIT_LENGTH) ne ""}
 
       # Move the loads behind buffers halfway to their centre, one buffer for each half of the
       # loads along the longer side of their spread, so that neither new net spans the old one.
-      set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
       set xs [lmap point $points {lindex $point 1}]
       set ys [lmap point $points {lindex $point 2}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]

@@ -54,11 +54,12 @@ def main():
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
     places = {}
     with open(args.def_file) as handle:
-        components = handle.read().split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
+        head, components = handle.read().split("\nCOMPONENTS", 1)
+    components = components.split("END COMPONENTS", 1)[0]
     for master, x, y in re.findall(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
         if master in sizes:
             places.setdefault(master, []).append((int(x), int(y)))
-    def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(2000000)).group(1))
+    def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
     scale = 1.0 / (def_units * layout.dbu)
     for inst in list(top.each_inst()):
         name = inst.cell.name
