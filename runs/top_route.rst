@@ -88,10 +88,10 @@ The project's clock check failed on top-route-4: four trunk pins of gpu_clk at
 ``clkbuf_2_0_0_gpu_clk``, hangs on a net of 186 um from a BUFx24 that the
 placement estimate had put under 42 ps; the router took it over M6 and M7.
 Clock nets whose farthest load lies more than 80 um from the driver were then
-split by a buffer halfway (top-route-5, 50 buffers). That left one pin at 61.1
+split by a buffer halfway (top-route-5, 30 buffers in two passes). That left one pin at 61.1
 ps, on a leaf net of 72 um whose six loads spread over 84 um. In top-route-6 the
 split length is 60 um, and each half of a net's loads, along the longer side
-of their spread, gets its own buffer (143 buffers).
+of their spread, gets its own buffer (86 buffers; 92 in top-route-7).
 
 .. code-block:: text
 
