@@ -180,8 +180,11 @@ Scan
      - 0
      - one capture clock at 100 MHz
 
-With ``scan_mode`` high the resets come straight from their pins and every clock
-gate is open. Chains 0 to 11 pass through four slice chains each, chains 12 to
+With ``scan_mode`` high the resets come straight from their pins, and
+``scan_en`` opens every clock gate. The tester must hold ``gpu_rst_n`` and
+``fabric_rst_n`` high through shift and capture, since a reset pin reaches the
+port gates and the outputs in one path there. The test-mode constraints hold
+them so. Chains 0 to 11 pass through four slice chains each, chains 12 to
 14 through the top's ``gpu_clk`` registers and chain 15 through its
 ``fabric_clk`` registers. No chain mixes clocks.
 

@@ -548,7 +548,8 @@ placement, and ``scan_out`` of the slice RTL is tied low until then. The top has
 through the top's ``gpu_clk`` registers and chain 15 through its ``fabric_clk``
 registers. No chain mixes clocks, so no lockup latch is needed. In ``shift`` and
 ``capture`` every clock runs at 100 MHz, ``scan_mode`` takes the resets straight
-from their pins and opens the clock gates, and ``scan_en`` selects shift.
+from their pins, and ``scan_en`` opens the clock gates and selects shift. Both
+resets are held high through shift and capture.
 
 Sizes and margins
 -----------------

@@ -44,6 +44,13 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
 }
 
+# Hold both resets high in shift and capture. The tester keeps them released while the chains
+# load, capture and unload, so that no register leaves the state that its chain gave it. With
+# scan_mode high a reset pin would else reach the port gates and the outputs in one path.
+if {$mode ne "func"} {
+  set_case_analysis 1 [get_ports {gpu_rst_n fabric_rst_n}]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
