@@ -272,6 +272,28 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um
      - `top_route.rst`
+   * - top-route-8
+     - 1ff572e
+     - ``bfe_top``
+     - routed repair with slew repair (trial, not kept)
+     - -73.2 (extracted)
+     - -535.4
+     - +9.8 (FF)
+     - none
+     - 1,883 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
+   * - top-route-9
+     - 1ff572e
+     - ``bfe_top``
+     - synthesis to GDS, GDS merge by DEF place; DEF as top-route-7
+     - +16.2 (extracted)
+     - 0
+     - +9.8 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

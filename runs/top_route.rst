@@ -171,3 +171,26 @@ and hold repair only, rerouted 5,252 nets in one round with no marker left:
 
    5_3_routed   slow, setup 16.6 (TNS 0.0), hold 13.9; fast, setup 201.4, hold -0.8 (TNS -0.8)
    5_3_eco_1    slow, setup 16.2 (TNS 0.0), hold 35.7; fast, setup 201.4, hold 9.8 (TNS 0.0)
+
+Slew repair in the routed repair stage
+--------------------------------------
+
+signoff-top-1 found 30 pins over the 320 ps slew limit at SS, the worst
+(1.125 ns at ``_045631_/A1``) on a net that an INVx1 drives to three OA222
+gates. The flow's own report gives that pin 529 ps: sign-off's delay
+calculation puts about twice the flow's slew on the most resistive nets (9.4
+kilo-ohm and 54 fF here, the same in both extractions). top-route-8 added slew
+and load repair at a 20% margin to the routed repair stage of the same layout:
+
+.. code-block:: text
+
+   repair   1,604 buffers in 1,589 nets, 1,589 cells resized; then 2,982 hold buffers
+   reroute  11,740 nets, 1,883 router markers left after three calls
+   5_3_eco_1    slow, setup -73.2 (TNS -535.4), hold 36.8; fast, setup 171.6, hold 9.8
+
+The slew repair reached 4 pins over the flow's limit, but broke setup and left
+the routes unclean, so the stage went back to setup and hold repair alone.
+Rebuilt from the same commit with that setting (top-route-9, commit 1ff572e),
+the final DEF is identical to top-route-7's, byte for byte. The slew faults
+stay open; a repair of the few listed nets alone, before routing, is the next
+step.

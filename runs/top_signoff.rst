@@ -53,3 +53,32 @@ top-route-6 put up to 120 ps after the top's mean, lose that much of the output
 budget. The other modes and the fast corner were not run.
 
 All five items stand in ``signoff/pending``.
+
+IR drop at the top
+------------------
+
+The drop of signoff-top-1 sits almost wholly inside the slices' supply pins.
+The analysis stands each slice in as one instance of 70.25 mW (the slice's own
+sign-off run) and draws that current at the midpoint of each of the slice's 44
+VDD and 44 VSS M5 straps, the pin shapes of its abstract. Each strap is
+0.12 um wide, so about 3.9 ohm a micron, and its midpoint lies 3.5 um from the
+nearest top M6 strap in the north row (1.6 um in the south row). About 2.3 mA
+a strap over that length gives most of the 26.9 mV. The slice itself draws that
+current along the whole strap, through its M4 grid.
+
+An experiment outside the flow (ir-experiment-1, OpenROAD's analyze_power_grid
+on the top's floorplan grid, slices' power alone) gave:
+
+.. code-block:: text
+
+   slice supply pins as in the abstract          26.9 mV  3.84 %  (matches signoff-top-1)
+   M6 pair of 1.6 um over each slice's middle     11.6 mV  1.66 %  (no V5 cut is generated for it)
+   pins cut into 1.08 um pieces along each strap   0.8 mV  0.11 %
+
+A run of the same analysis with the power of every top cell as well ended with
+near-zero voltages on about a million cell pins, which is no solution, and its
+scripts were not taken into the project. The item stays open in
+``signoff/pending``: it is not settled whether the sign-off figure is the
+analysis's view of a hardened block, to be listed as a tool row with an own
+check standing in, or calls for a grid that lands a top strap on every slice
+strap's midpoint.
