@@ -294,6 +294,28 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um
      - `top_route.rst`
+   * - signoff-top-1
+     - 66e7dfc
+     - ``bfe_top``
+     - whole sign-off of top-route-7, stopped before drc, clocks, levels and record
+     - -4478.6 (shift, sign-off)
+     - 
+     - pass (sign-off)
+     - none
+     - lvs, electrical, slack, ir fail
+     - 
+     - `top_signoff.rst`
+   * - signoff-top-2
+     - 1ff572e
+     - ``bfe_top``
+     - partial runs on top-route-9: lvs, crossings, slack
+     - +726.6 (shift FF); SS and TT not finished
+     - 
+     - 
+     - none
+     - lvs and crossings pass
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -54,6 +54,31 @@ budget. The other modes and the fast corner were not run.
 
 All five items stand in ``signoff/pending``.
 
+Rebuilt top
+-----------
+
+signoff-top-2 is a set of partial runs (``--only``, each in a folder of its
+own) on top-route-9 at commit 1ff572e, whose final DEF equals top-route-7's.
+The test-mode constraints now hold both resets high, as the tester does
+through shift and capture, and the reset crossing entry for those modes was
+dropped, since it no longer matched anything.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 1476 s
+         fail pending/gds/cells: nothing fails under the pending row bfe_top:lvs:gds/cells: remove the row
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    15 of 15 items passed, 345 s
+
+The slack run had timed func at SS, TT and FF and shift at FF when this was
+written. In shift at FF the worst setup endpoint is now a register path
+(+726.6 ps, ``u_ahb_regs.u_reg_file.read_data[4]``), where signoff-top-1 had
+-4.2225 ns from gpu_rst_n to l2_1_wvalid. Shift at SS and TT and capture had
+not finished, so ``bfe_top:slack`` stays in the pending list.
+
+The pending row for lvs was removed. Electrical, drc, clocks, ir, levels and
+record were not run again on this layout; the whole run is still to be made.
+
 IR drop at the top
 ------------------
 

@@ -106,12 +106,6 @@ modes = ["func"]
 reason = "asynchronous assertion, release through each domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["gpu_rst_n", "fabric_rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode takes every reset straight from its pin, which the tester drives"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_ctrl.u_gpu_reset_sync.sync$*", "u_reset_ctrl.u_fabric_reset_sync.sync$*"]
 reason = "each domain's synchronized reset passed into the other domain, assertion included"

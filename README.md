@@ -12,7 +12,8 @@ of the hardened partition `bfe_slice`.
 ## Targets and results
 
 Figures are from commit 66e7dfc and the runs named in `runs/` (layout) or the
-bench at that commit. Layout figures rest on the memories' typical-only timing
+bench at that commit. The top rebuilt at commit 1ff572e (top-route-9) has the
+same final DEF as top-route-7, and a GDS with every slice at its place. Layout figures rest on the memories' typical-only timing
 views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -30,7 +31,7 @@ views and are estimates.
 | Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 3.84% VDD, 3.70% VSS (open) | signoff-slice-3, signoff-top-1 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 44.0 ps slow, 38.2 typical | slice-closure-2, top-route-6 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,372 at synthesis | signoff-slice-3 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off, lvs, electrical, slack (shift and capture) and ir fail | signoff-slice-3, signoff-top-1 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off, electrical, slack (shift and capture) and ir fail; lvs and crossings pass on the rebuilt GDS | signoff-slice-3, signoff-top-1, signoff-top-2 |
 
 ## What is closed and what is open
 
@@ -46,14 +47,27 @@ and corner.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top is not signed off. Its whole sign-off run (signoff-top-1) passed
-  size, structure, design, bench, equivalence, coverage, rtl, gatesim,
-  mutants, crossings, grid, power and every func-mode slack item, and failed
-  lvs (the mirrored north-row slices lay a slice height low in the GDS; the
-  merge script is fixed, the GDS not judged again), electrical (30 pins over
-  the slew limit, up to 1.125 ns), slack in shift and capture (gpu_rst_n to the
-  L2 valid outputs, -4.48 ns) and IR drop (3.84% against 1.5%). Its drc,
-  clocks, levels and record checks had not reported when this was written.
+- The top is not signed off. Its whole sign-off run (signoff-top-1, on
+  top-route-7) passed size, structure, design, bench, equivalence, coverage,
+  rtl, gatesim, mutants, crossings, grid, power and every func-mode slack item;
+  its drc, clocks, levels and record checks had not reported when it was
+  stopped. On the rebuilt top (signoff-top-2, partial runs) lvs passes, the
+  three mirrored slices now lying at their places in the GDS, and crossings
+  pass with both resets held high in shift and capture.
+- Electrical: 30 pins over the slew limit, up to 1.125 ns on nets that the
+  flow's delay calculation gives about half that slew. Slew repair in the
+  routed repair stage (top-route-8) broke setup and routing and was not kept.
+- Slack in shift and capture: the constraints now hold both resets high in
+  those modes, as the tester does (commit 1ff572e), which removes the reset
+  pins' paths to the outputs (-4.48 ns in signoff-top-1).
+  On the rebuilt top every func corner and shift at FF had been timed when
+  this was written (shift FF worst setup +726.6 ps, against -4.22 ns before);
+  shift and capture at SS and TT had not finished, so the row stays open.
+- IR drop at the top: 3.84% against 1.5%. The analysis draws each slice's
+  current at the midpoints of its M5 supply straps; an experiment with that
+  current spread along the straps gave 0.11% for the top grid. Whether this is
+  a limit of the analysis or calls for a different grid is not settled
+  (`runs/top_signoff.rst`).
 - Flat timing across the hierarchy fails: -126.2 ps setup and -54.4 ps hold in
   func at the slow corner, on the flow's top parasitics, because the top's
   tree places its east-edge stage registers up to 120 ps after the mean clock
