@@ -70,14 +70,14 @@ dropped, since it no longer matched anything.
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
    PASS  crossings    15 of 15 items passed, 345 s
 
-The slack run had timed func at SS, TT and FF, shift at FF and capture at SS
+The slack run had timed func and capture at SS, TT and FF and shift at FF
 when this was written, and none of their endpoints has a negative slack. The
 worst setup endpoints are now register paths into
 ``u_ahb_regs.u_reg_file.read_data[4]``: +726.6 ps in shift at FF and +231.1 ps
 in capture at SS, where signoff-top-1 had -4.2225 and -4.4786 ns from gpu_rst_n
-to l2_1_wvalid. Capture at SS holds +38.9 ps of hold. Shift at SS and TT and
-capture at FF and TT had not finished, so ``bfe_top:slack`` stays in the
-pending list.
+to l2_1_wvalid. Capture at SS holds +38.9 ps of hold, and the worst hold in capture
+at FF is +8.3 ps. Shift at SS and TT had not finished, so ``bfe_top:slack``
+stays in the pending list.
 
 The pending row for lvs was removed. Electrical, drc, clocks, ir, levels and
 record were not run again on this layout; the whole run is still to be made.
