@@ -309,7 +309,7 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 1ff572e
      - ``bfe_top``
      - partial runs on top-route-9: lvs, crossings, slack
-     - +231.1 (capture SS); shift SS and TT not finished
+     - +231.1 (capture SS); shift SS not finished
      - 
      - 
      - none

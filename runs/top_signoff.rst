@@ -76,8 +76,9 @@ worst setup endpoints are now register paths into
 ``u_ahb_regs.u_reg_file.read_data[4]``: +726.6 ps in shift at FF and +231.1 ps
 in capture at SS, where signoff-top-1 had -4.2225 and -4.4786 ns from gpu_rst_n
 to l2_1_wvalid. Capture at SS holds +38.9 ps of hold, and the worst hold in capture
-at FF is +8.3 ps. Shift at SS and TT had not finished, so ``bfe_top:slack``
-stays in the pending list.
+at FF is +8.3 ps. Shift at TT is clean as well (worst setup +553.0 ps). Shift at SS had
+not finished when the run was stopped, so ``bfe_top:slack`` stays in the
+pending list.
 
 The pending row for lvs was removed. Electrical, drc, clocks, ir, levels and
 record were not run again on this layout; the whole run is still to be made.
