@@ -60,9 +60,10 @@ Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 - Slack in shift and capture: the constraints now hold both resets high in
   those modes, as the tester does (commit 1ff572e), which removes the reset
   pins' paths to the outputs (-4.48 ns in signoff-top-1).
-  On the rebuilt top every func and capture corner had been and shift at FF and TT, with no negative slack (capture SS worst setup
-  +231.1 ps, against -4.48 ns before); shift at SS had not finished when the
-  session ended, so the row stays open.
+  On the rebuilt top every func and capture corner and shift at FF and TT
+  show no negative slack (capture SS worst setup +231.1 ps, against -4.48 ns
+  before); shift at SS had not finished when the run was stopped, so the row
+  stays open.
 - IR drop at the top: 3.84% against 1.5%. The analysis draws each slice's
   current at the midpoints of its M5 supply straps; an experiment with that
   current spread along the straps gave 0.11% for the top grid. Whether this is
