@@ -180,7 +180,8 @@ signoff-top-1 found 30 pins over the 320 ps slew limit at SS, the worst
 gates. The flow's own report gives that pin 529 ps: sign-off's delay
 calculation puts about twice the flow's slew on the most resistive nets (9.4
 kilo-ohm and 54 fF here, the same in both extractions). top-route-8 added slew
-and load repair at a 20% margin to the routed repair stage of the same layout:
+and load repair at a 20% margin to the routed repair stage of the same layout,
+a setting made in the working copy of commit 1ff572e and never committed:
 
 .. code-block:: text
 
@@ -190,7 +191,6 @@ and load repair at a 20% margin to the routed repair stage of the same layout:
 
 The slew repair reached 4 pins over the flow's limit, but broke setup and left
 the routes unclean, so the stage went back to setup and hold repair alone.
-Rebuilt from the same commit with that setting (top-route-9, commit 1ff572e),
-the final DEF is identical to top-route-7's, byte for byte. The slew faults
+Rebuilt at commit 1ff572e without that setting (top-route-9), the final DEF is identical to top-route-7's, byte for byte. The slew faults
 stay open; a repair of the few listed nets alone, before routing, is the next
 step.

@@ -13,8 +13,8 @@ of the hardened partition `bfe_slice`.
 
 Figures are from commit 66e7dfc and the runs named in `runs/` (layout) or the
 bench at that commit. The top rebuilt at commit 1ff572e (top-route-9) has the
-same final DEF as top-route-7, and a GDS with every slice at its place. Layout figures rest on the memories' typical-only timing
-views and are estimates.
+same final DEF as top-route-7, and a GDS with every slice at its place. Layout
+figures rest on the memories' typical-only timing views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
