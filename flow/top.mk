@@ -34,7 +34,7 @@ top_layout_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bfe_top NETLIST=$(TOP_NETLI
 	LIBERTY='$(TOP_LIBERTY_SLOW)' SLICE_LIBERTY=$(call top_slice_lib,slow) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports SIGNOFF_MODE=func SIGNOFF_ROLE=slow \
 	TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=$(TOP_TAP_DISTANCE) MACRO_HALO=$(TOP_MACRO_HALO) \
-	M5_STRAP='$(TOP_M5_STRAP)' M6_STRAP='$(TOP_M6_STRAP)' M7_STRAP='$(TOP_M7_STRAP)' \
+	M5_STRAP='$(TOP_M5_STRAP)' M6_STRAP='$(TOP_M6_STRAP)' M7_STRAP='$(TOP_M7_STRAP)' SLICE_M6_STRAP='$(TOP_SLICE_M6_STRAP)' \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_ENABLE=scan_en
 TOP_COMMON = flow/common/load.tcl flow/top/config.mk flow/top/place.sdc $(TOP_SDC)
 
@@ -116,7 +116,7 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 TOP_ROUTE_CALLS ?= 3
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/bus_layers.tcl \
-		flow/top/spread_buses.tcl $(TOP_CORNERS)
+		flow/top/spread_buses.tcl flow/top/slice_straps.tcl $(TOP_CORNERS)
 	$(call layout,flow/top/global_route.tcl,$(TOP_LOGS)/5_1_global_route.log,$(top_routed_env) INPUT_DB=$<)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/common/route.tcl flow/common/markers.tcl \
@@ -125,16 +125,22 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/common/route.
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS))
 
 # repair on the extracted routes, and route the touched nets again
-# Only setup and hold are repaired: slew and load repair buffers long nets over the slices for
-# edges that no limit asks for. The first routed top held -0.8 ps of hold at the fast corner.
-TOP_ECO_ROUNDS ?= 1
-TOP_ECO_REPAIRS ?= setup hold
+# Slew is repaired only on the nets that come within TOP_ECO_SLEW_MARGIN percent of the libraries'
+# 320 ps limit: a repair of the whole design buffers thousands of nets over the slices for edges that
+# no limit asks for. The margin covers sign-off's slower reading of heavily loaded drivers (1.125 ns
+# against the router's 0.52 ns at one INVx1 loaded past its table). A second round repairs what the
+# first round's new wires leave. The first routed top held -0.8 ps of hold at the fast corner.
+TOP_ECO_ROUNDS ?= 2
+TOP_ECO_REPAIRS ?= slew setup hold
+TOP_ECO_SLEW_LIMIT ?= 320
+TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_HOLD_MARGIN ?= 5
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/markers.tcl $(TOP_CORNERS)
 	$(call layout,flow/common/eco.tcl,$(TOP_LOGS)/5_3_eco.log,$(top_routed_env) INPUT_DB=$< \
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
 # fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/6_final.odb

@@ -17,6 +17,40 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
+# repair slew on the nets that come within a margin of the limit, and on no other net
+# A repair of the whole design also buffers nets over the hardened blocks for sharper edges than any
+# limit asks (4,430 nets on the routed top), so every other net is held as it is while it runs.
+proc repair_listed_slew {limit margin} {
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  set list [setting REPORTS .]/eco_slew_nets.txt
+  report_check_types -max_slew -violators -no_line_splits > $list
+  set file [open $list]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
+    if {[llength $net] != 1} {
+      error "slew repair: no net for $name"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set_max_transition $limit [current_design]
+  puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit"
+  if {[dict size $nets] == 0} {
+    return
+  }
+  set held [get_nets *]
+  set_dont_touch $held
+  unset_dont_touch [dict values $nets]
+  repair_design -slew_margin $margin
+  unset_dont_touch $held
+}
+
 # repair on the extracted wires and route what changed
 # Repair buffers go where the global routes ran, and a net that the router then sends round a memory
 # can break the slew limit again, so the stage runs this more than once.
@@ -31,11 +65,14 @@ proc repair_round {round markers} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # repair slew, load, setup and hold, as ECO_REPAIRS lists
+  # repair slew and load (everywhere, or on the listed nets), setup and hold, as ECO_REPAIRS lists
   set repairs [setting ECO_REPAIRS {design setup hold}]
   global_route -start_incremental
   if {"design" in $repairs} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+  if {"slew" in $repairs} {
+    repair_listed_slew $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN)
   }
   if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -183,6 +183,6 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks gpu_clk]
 
 # asynchronous resets
 # Both resets assert without a clock edge and are released through the synchronizers. Their
-# paths to the synchronizers, and in test mode to every reset pin, are bounded like a crossing.
+# paths to the synchronizers are bounded like a crossing. In shift and capture both are held high.
 set_max_delay 1176 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

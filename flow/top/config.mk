@@ -26,6 +26,8 @@ TOP_MACRO_HALO = 1.0
 TOP_M5_STRAP = 0.12 0.072 5.4 0.3
 TOP_M6_STRAP = 0.288 0.096 10.8 1.0
 TOP_M7_STRAP = 0.288 0.096 10.8 1.0
+# M6 pair (width, spacing) along each slice's middle, where the slice's supply straps take its current
+TOP_SLICE_M6_STRAP = 0.576 0.096
 
 # placement
 TOP_ROUTING_LAYERS = M1-M7

@@ -5,6 +5,9 @@ source flow/top/paths.tcl
 source $::env(LAYOUT_HOOKS)
 estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# supply straps over the slices' middles
+source flow/top/slice_straps.tcl
+
 # spread the triangle buses and keep all buses high
 source flow/top/spread_buses.tcl
 source flow/top/bus_layers.tcl
