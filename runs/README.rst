@@ -316,6 +316,28 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - lvs and crossings pass
      - 
      - `top_signoff.rst`
+   * - ir-experiment-2
+     - 1ff572e
+     - ``bfe_top``
+     - floorplan grid analysed outside the flow: 0.83% drop with a 0.576 um M6 pair through the slices' pin midpoints (slices' power alone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_signoff.rst`
+   * - top-route-10
+     - 04b7d8e
+     - ``bfe_top``
+     - synthesis to GDS; M6 pair over the slices' middles, near-limit slew repair
+     - -16.3 (extracted)
+     - -16.3
+     - +10.5 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

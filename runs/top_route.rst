@@ -194,3 +194,47 @@ the routes unclean, so the stage went back to setup and hold repair alone.
 Rebuilt at commit 1ff572e without that setting (top-route-9), the final DEF is identical to top-route-7's, byte for byte. The slew faults
 stay open; a repair of the few listed nets alone, before routing, is the next
 step.
+
+Slice supply pair and near-limit slew repair (top-route-10)
+-------------------------------------------------------------
+
+top-route-10 is the top built at commit 04b7d8e with eight threads. Two
+changes, both after the clock tree, so that synthesis, floorplan, placement and
+the tree are identical to top-route-7 (``3_3_place.def`` and ``4_cts.def``
+compared byte for byte):
+
+- An M6 pair of 0.576 um (VDD below, VSS above, 0.096 um apart) along each
+  slice's middle line, where the supply pins' midpoints lie, added before global
+  routing (``flow/top/slice_straps.tcl``). A first build with the pair in the
+  floorplan's grid (same commit's files, pair in ``pdn.tcl``) changed the
+  placement through the router's estimate over the slices, and its detailed
+  route still had 358 markers after 21 minutes, 340 of them in the channel
+  between u_slice0 and u_slice1 at the north edge, on L2 bus nets; global
+  route had closed at -43.8 ps there against +38.6 ps. That build was stopped.
+- The routed repair stage also repairs slew, on the nets within 15% of the
+  320 ps limit and on no other net, in two rounds. A whole-design slew repair on
+  the routed top of top-route-7, tried outside the flow in one slow-corner
+  session, found 4,430 nets over the slices that it buffered for sharper edges
+  than any limit asks, and inserted 4,685 buffers; held to the near-limit nets
+  it inserted 200.
+
+.. code-block:: text
+
+   5_1_global_route  slow, setup 26.1 (TNS 0.0), hold 13.7; fast, setup 222.9, hold 10.3
+   5_2_route         0 router markers after the first call
+   5_3_routed        slow, setup 22.3 (TNS 0.0), hold 9.2; fast, setup 221.5, hold -0.0
+   round 1           slew repair of 139 nets: 160 buffers; 3,337 hold buffers; 6,854 nets rerouted, 0 markers
+   5_3_eco_1         slow, setup -16.1 (TNS -16.1), hold 40.3; fast, setup 189.0, hold 10.5
+   round 2           slew repair of 8 nets: 6 buffers; setup repair taken back; 2,232 hold buffers; 0 markers
+   5_3_eco_2         slow, setup -16.3 (TNS -16.3), hold 40.2; fast, setup 190.8, hold 10.5
+   slew over 320 ps  2 pins in the flow's report (load_slew94919/A 353.8 ps, load_slew94920/A 326.3 ps)
+
+The setup miss is one path, ``u_arbiter1.l2_wdata[114]`` to the output
+``l2_1_wdata[114]``, whose long net to the north edge took three slew repair
+buffers in round 1 (up to 101 ps a stage at SS). In round 2 the setup repair
+reached +10.1 ps on its estimate, then took its nine resizes back because the
+full timing of the changed nets came out worse (RSZ-9930 in
+``5_3_eco.log``). The two slew pins are inputs of buffers that round 2 added.
+Both stand as flow figures; the sign-off run on this layout is in
+``top_signoff.rst``.
+

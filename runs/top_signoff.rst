@@ -111,3 +111,21 @@ scripts were not taken into the project. The item stays open in
 analysis's view of a hardened block, to be listed as a tool row with an own
 check standing in, or calls for a grid that lands a top strap on every slice
 strap's midpoint.
+
+ir-experiment-2 repeated that analysis on the top's floorplan (the grid of
+commit 1ff572e; the last line on top-route-10's floorplan, which has the same
+grid) with M6 straps of usable widths through the midpoints. pdngen makes V5
+cuts for them. The worse rail of each:
+
+.. code-block:: text
+
+   grid as built                                        26.9 mV  3.84 %
+   M6 pair 0.288 um through the midpoints, in the grid   11.1 mV  1.59 %  (VSS; VDD 1.56 %)
+   M6 pair 0.576 um through the midpoints, in the grid    7.8 mV  1.12 %  (VSS; VDD 1.06 %)
+   0.288 um pair and M7 straps at 5.4 um in place of 10.8  6.5 mV  0.92 %
+   0.576 um pair added to the built grid (the flow's way)  5.8 mV  0.83 %
+
+The 0.576 um pair, added after the clock tree, is in the flow from commit
+04b7d8e (top-route-10). The same analysis on a placed database gave no
+solution again (48% on VDD, with the slices' power alone), so the figures
+above are from floorplans only; the sign-off run judges the routed top.
