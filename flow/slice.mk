@@ -122,7 +122,7 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_global_route.odb flow/common/route.
 		INPUT_DB=$< CLOCK_TREE_BUILT=1 ROUTE_TIME_LIMIT=$(SLICE_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(SLICE_ROUTE_CALLS))
 
 # repair on the extracted routes, and route the touched nets again
-$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_2_route.odb flow/common/eco.tcl flow/common/markers.tcl $(SLICE_CORNERS)
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_2_route.odb flow/common/eco.tcl flow/common/upsize.tcl flow/common/markers.tcl $(SLICE_CORNERS)
 	$(call layout,flow/common/eco.tcl,$(SLICE_DIR)/logs/5_3_eco.log,$(SLICE_CORNER_ENV) \
 		INPUT_DB=$< CLOCK_TREE_BUILT=1 ROUTE_TIME_LIMIT=$(SLICE_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(SLICE_ROUTE_CALLS) \
 		ECO_ROUNDS=$(SLICE_ECO_ROUNDS) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN))

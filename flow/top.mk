@@ -136,16 +136,26 @@ TOP_ECO_SLEW_LIMIT ?= 320
 TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_HOLD_MARGIN ?= 5
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/markers.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/upsize.tcl flow/common/markers.tcl \
+		$(TOP_CORNERS)
 	$(call layout,flow/common/eco.tcl,$(TOP_LOGS)/5_3_eco.log,$(top_routed_env) INPUT_DB=$< \
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
+# last setup and slew misses on the routed top: the slowest buffer of each failing path and each
+# buffer that drives a pin over the slew limit grow two sizes, timed on the extracted wires, and the
+# changed nets are routed again
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/common/upsize.tcl flow/common/markers.tcl \
+		$(TOP_CORNERS)
+	$(call layout,flow/common/eco.tcl,$(TOP_LOGS)/5_4_fix.log,$(top_routed_env) INPUT_DB=$< \
+		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=1 ECO_REPAIRS=upsize \
+		ECO_STAGE=5_4_fix ECO_MARKERS=5_3_eco_drc.rpt)
+
 # fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_fix.odb flow/common/finish.tcl $(TOP_CORNERS)
 	$(call layout,flow/common/finish.tcl,$(TOP_LOGS)/6_final.log,$(top_routed_env) INPUT_DB=$< \
 		FILL_CELLS='$(TOP_FILL_CELLS)')
 

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/markers.tcl
+source [file dirname [info script]]/upsize.tcl
 source $::env(LAYOUT_HOOKS)
 
 # time the routed wires
@@ -65,7 +66,7 @@ proc repair_round {round markers} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # repair slew and load (everywhere, or on the listed nets), setup and hold, as ECO_REPAIRS lists
+  # repair slew and load (everywhere, or on the listed nets), setup, buffer sizes and hold, as ECO_REPAIRS lists
   set repairs [setting ECO_REPAIRS {design setup hold}]
   global_route -start_incremental
   if {"design" in $repairs} {
@@ -76,6 +77,9 @@ proc repair_round {round markers} {
   }
   if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  }
+  if {"upsize" in $repairs} {
+    upsize_buffers $::env(SETUP_MARGIN) 2 [setting ECO_UPSIZE_ROUNDS 5]
   }
   if {"hold" in $repairs} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -137,17 +141,20 @@ proc repair_round {round markers} {
 
   # route the touched nets
   global_route -end_incremental
-  return [route_until_clean $::env(REPORTS)/5_3_eco_drc.rpt $::env(ROUTE_CALLS)]
+  return [route_until_clean $::env(REPORTS)/${::stage}_drc.rpt $::env(ROUTE_CALLS)]
 }
 
 # run the rounds
-read_routes 5_3_routed
-set markers $::env(REPORTS)/5_2_route_drc.rpt
+# The stage is 5_3_eco, or a later round of ECO_REPAIRS named by ECO_STAGE, which starts from the
+# router markers that ECO_MARKERS names.
+set ::stage [setting ECO_STAGE 5_3_eco]
+read_routes [string range $::stage 0 3]routed
+set markers $::env(REPORTS)/[setting ECO_MARKERS 5_2_route_drc.rpt]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set left [repair_round $round $markers]
-  set markers $::env(REPORTS)/5_3_eco_drc.rpt
+  set markers $::env(REPORTS)/${::stage}_drc.rpt
   puts "eco: round $round leaves $left markers"
-  read_routes 5_3_eco_$round
+  read_routes ${::stage}_$round
 }
 
-save_stage 5_3_eco
+save_stage $::stage
