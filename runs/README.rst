@@ -338,6 +338,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um
      - `top_route.rst`
+   * - top-route-11
+     - ef3c71e
+     - ``bfe_top``
+     - fix stage on top-route-10's routed repair, GDS
+     - +10.2 (extracted)
+     - 0
+     - +10.5 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

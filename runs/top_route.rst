@@ -238,3 +238,28 @@ full timing of the changed nets came out worse (RSZ-9930 in
 Both stand as flow figures; the sign-off run on this layout is in
 ``top_signoff.rst``.
 
+Routed fix stage (top-route-11)
+-------------------------------
+
+top-route-11 is top-route-10's routed repair database taken through the new
+fix stage of commit ef3c71e (``5_4_fix``), four threads. The resizer's setup
+repair had taken its changes back in both rounds of top-route-10 (RSZ-9930:
++10.1 ps on its own steps, -103 ps when it timed the design in full). The fix
+stage grows the slowest buffer of each path under the 10 ps setup margin, and
+the buffer that drives each pin over the slew limit, two sizes a step, timed on
+the extracted wires, for up to five steps:
+
+.. code-block:: text
+
+   5_4_routed   slow, setup -16.3 (TNS -16.3), hold 40.2; fast, setup 190.8, hold 10.5
+   steps        8, 5, 2, 2 and 1 buffers grown; worst setup -6.6, +4.0, -0.8, +5.8, +10.1 ps
+   reroute      16 nets, 0 router markers after the first call
+   5_4_fix_1    slow, setup 10.2 (TNS 0.0), hold 40.2; fast, setup 221.6, hold 10.5
+   slew         l2_0_rdata[252] into load_slew94919/A 353.6 ps (limit 320)
+
+The remaining slew pin is an input port's net: the pin stands at x = 362.3 um
+on the north edge over u_slice1, and the first buffer in the channel at
+x = 239.8 um, so 122 um of wire hangs on the port's stated driver, and the
+stage has no buffer to grow there. A wider wire, a buffer near the pin or a pin
+over the channel would serve. Not judged by the sign-off command yet.
+
