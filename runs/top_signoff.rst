@@ -129,3 +129,75 @@ The 0.576 um pair, added after the clock tree, is in the flow from commit
 04b7d8e (top-route-10). The same analysis on a placed database gave no
 solution again (48% on VDD, with the slices' power alone), so the figures
 above are from floorplans only; the sign-off run judges the routed top.
+
+Whole sign-off of top-route-10 (signoff-top-3)
+----------------------------------------------
+
+signoff-top-3 is the whole sign-off run (``signoff run signoff/bfe_top.toml
+-j 12 --record``) on top-route-10 at commit 04b7d8e. The groups as they
+reported:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, rtl, coverage, placement, gatesim
+   PASS  mutants      2 of 2 items passed, 1506 s
+   PASS  crossings    15 of 15 items passed, 2921 s
+   PASS  grid         7 of 7 items passed, 4278 s
+   PASS  parasitics   3 of 3 items passed, 4691 s
+   OPEN  electrical   12 of 19 items passed, 4692 s
+         fail slew/func/SS: 1 pins over; worst load_slew94919/A 0.3567 ns (at most 0.32)
+         fail slew/shift/SS: 12 pins over; worst load_slew94919/A 0.4924 ns, load_slew94920/A 0.4394 ns
+         fail slew/shift/TT: 2 pins over; fail slew/shift/FF: 1 pin over (same for capture)
+   OPEN  slack        56 of 57 items passed, 4703 s
+         fail setup/func/SS: -2.3e-05 ns, vtx0_valid to u_scheduler.u_lane0_intake.out_data[137]$_DFFE_PP_/D;
+              1 of 32017 endpoints miss
+   PASS  corners      14 of 14 items passed, 4705 s
+   PASS  power        4 of 4 items passed, 5295 s
+
+Worst slack of each mode and corner, from the run's ``setup.rpt`` and
+``hold.rpt`` (ns):
+
+.. code-block:: text
+
+   func     SS  setup -0.0000  hold 0.0390    shift/capture  SS  setup 0.1853  hold 0.0390
+   func     TT  setup  0.1223  hold 0.0222    shift/capture  TT  setup 0.5153  hold 0.0222
+   func     FF  setup  0.1858  hold 0.0097    shift/capture  FF  setup 0.6999  hold 0.0097
+
+Against signoff-top-1 the slew faults fell from 30 pins (1.125 ns) to one in
+func, and every shift and capture slack item now passes. What is left:
+
+- electrical: every pin over the limit is on or just behind an L2 read-channel
+  input (``l2_0_rdata[252]``, ``l2_0_rvalid``, ``l2_0_rdata[130]`` and the
+  buffers that they feed). Their pins stand on the north edge over u_slice1,
+  and the first buffer sits in the channel, up to 122 um away. In shift and
+  capture the constraints drive the data ports with a BUFx2 (the tester's
+  buffer), so those modes see twelve pins; the flow repairs slew in func only.
+- slack: the one setup miss in func at SS (0.023 ps) runs from ``vtx0_valid``
+  through ten hold buffers that the routed repair added (``hold79888`` to
+  ``hold103614``). Its hold repair pads ends that meet hold narrowly, for
+  coupling, by default (2,232 to 3,337 buffers a round). top-route-11's fix
+  stage left +10.2 ps of setup in the flow's timing; it has not been judged by
+  the sign-off command.
+
+The project's own checks on the same layout (commit 04b7d8e's working copy, the
+top's DEF of top-route-10):
+
+.. code-block:: text
+
+   make scan-top            PASS, 16 chains (6,782 bits compared on the longest)
+   make top-clocks          pass: gpu_clk register insertion 866.0-1010.6 ps at slow, slices'
+                            clock pins 539.0-608.1 ps, worst register clock slew 44.4 ps (slow)
+   floorplan targets (6_final.def)  0 failures; SLVT 15,906 of 91,867 cells, 17.3%
+   make flat-timing         FAIL in every mode: func SS setup -124.5 ps, hold -49.0 ps;
+                            func FF hold -36.3 ps; shift and capture SS hold -23.1 ps, FF -32.6 ps
+
+Flat timing reads the signoff-top-3 parasitics of the top and the slice. The
+worst hold path at FF in func runs from ``l2_0_rresp[0]`` into
+``u_arbiter0.u_read_intake``: the input budget counts from the register that
+lies nearest the mean clock arrival, which flat is a slice's internal register
+(clocked at 465.3 ps), while the top's intake register is clocked at 605.2 ps
+behind 36 tree stages, many of them the tree's split buffers. The top's tree
+places its own registers 866 to 1,011 ps after the clock pin at SS and the
+slices' clock pins 539 to 608 ps after it, so the slices' registers, 279 ps
+further in, arrive before most of the top's. Balancing the top's registers to
+the slices' internal arrival is the open step.
