@@ -11,68 +11,64 @@ of the hardened partition `bfe_slice`.
 
 ## Targets and results
 
-Figures are from commit 66e7dfc and the runs named in `runs/` (layout) or the
-bench at that commit. The top rebuilt at commit 1ff572e (top-route-9) has the
-same final DEF as top-route-7, and a GDS with every slice at its place. Layout
-figures rest on the memories' typical-only timing views and are estimates.
+Slice figures are from commit 66e7dfc and the runs named in `runs/`. Top figures
+are from top-route-10 (commit 04b7d8e) and its whole sign-off run signoff-top-3,
+unless a row names another run. The flow at commit ef3c71e adds a fix stage
+after the routed repair (top-route-11), which the sign-off command has not
+judged yet. Layout figures rest on the memories' typical-only timing views and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup +16.2 ps, hold +9.8 ps (FF) in the flow's extracted timing | signoff-slice-3, top-route-7 |
+| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup -0.023 ps at one func endpoint at SS (every other item met), hold +9.7 ps (FF), in the sign-off command's timing; +10.2 ps setup in the flow's timing after the fix stage | signoff-slice-3, signoff-top-3, top-route-11 |
 | Hit latency | at most 9 cycles | 8 cycles (one in the top's east-edge stage) | bench |
 | Triangles a cycle, strip-heavy workload, lowest slice | at least 0.8 | 0.813 sustained | bench, signoff-slice-3 |
-| SLVT share of cells | at most 25% | slice 3.2%, top 15.3% (final layouts) | slice-closure-2, top-route-7 |
+| SLVT share of cells | at most 25% | slice 3.2%, top 17.3% (final layouts) | slice-closure-2, top-route-10 |
 | Slice outline and utilization | about 3:2, 50% at RTL freeze | 234.52 x 157.14 um (1.49); 50.0% planned, 51.7% placed, 53.1% routed | slice-closure-2 |
 | Slice routing layers | M1 to M5 | M1 to M5 | signoff-slice-3 |
 | Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-route-7 |
 | Channels between slices | at most 12 um | 10.42 um | top-route-7 |
 | Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 3.84% VDD, 3.70% VSS (open) | signoff-slice-3, signoff-top-1 |
-| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 44.0 ps slow, 38.2 typical | slice-closure-2, top-route-6 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD (VSS see `runs/top_signoff.rst`) | signoff-slice-3, signoff-top-3 |
+| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 51.3 ps slow, 46.7 typical (worst tree pin; register clock pins 44.4 and 33.7) | slice-closure-2, top-route-10 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,372 at synthesis | signoff-slice-3 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off, electrical, slack (shift and capture) and ir fail; lvs and crossings pass on the rebuilt GDS | signoff-slice-3, signoff-top-1, signoff-top-2 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical (L2 input nets) and slack (0.023 ps at one endpoint) open, DRC, LVS, crossings, grid and power pass | signoff-slice-3, signoff-top-3 |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 9f27cdc (specification, section RTL freeze).
 Both levels are built from synthesis to GDS by `make`: the slice in about 8
-minutes and the top in about 15 at eight threads. The routed slice passes the
+minutes and the top in about 17 at eight threads. The routed slice passes the
 whole sign-off run (SIGNOFF PASS, run signoff-slice-3), including mutants,
 coverage, gatesim, equivalence, crossings, slack in every mode at both
-corners, clocks, DRC, LVS by tracing and IR drop. The top is routed with no
-router marker and meets setup and hold in the flow's extracted timing
-(top-route-7); its clock trees pass the project's clock check in every mode
-and corner.
+corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-10) is
+routed with no router marker. Its whole sign-off run (signoff-top-3) passes
+size, structure, design, equivalence, bench, rtl, coverage, placement, gatesim,
+mutants, crossings, grid, parasitics, corners, power, LVS by tracing and DRC,
+and every slack item but one; its IR drop on VDD is 0.83% against 1.5%. The
+top's scan chains shift, its clock trees pass the project's clock check in
+every mode and corner, and its floorplan targets hold on the final layout.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top is not signed off. Its whole sign-off run (signoff-top-1, on
-  top-route-7) passed size, structure, design, bench, equivalence, coverage,
-  rtl, gatesim, mutants, crossings, grid, power and every func-mode slack item;
-  its drc, clocks, levels and record checks had not reported when it was
-  stopped. On the rebuilt top (signoff-top-2, partial runs) lvs passes, the
-  three mirrored slices now lying at their places in the GDS, and crossings
-  pass with both resets held high in shift and capture.
-- Electrical: 30 pins over the slew limit, up to 1.125 ns on nets that the
-  flow's delay calculation gives about half that slew. Slew repair in the
-  routed repair stage (top-route-8) broke setup and routing and was not kept.
-- Slack in shift and capture: the constraints now hold both resets high in
-  those modes, as the tester does (commit 1ff572e), which removes the reset
-  pins' paths to the outputs (-4.48 ns in signoff-top-1).
-  On the rebuilt top every func and capture corner and shift at FF and TT
-  show no negative slack (capture SS worst setup +231.1 ps, against -4.48 ns
-  before); shift at SS had not finished when the run was stopped, so the row
-  stays open.
-- IR drop at the top: 3.84% against 1.5%. The analysis draws each slice's
-  current at the midpoints of its M5 supply straps; an experiment with that
-  current spread along the straps gave 0.11% for the top grid. Whether this is
-  a limit of the analysis or calls for a different grid is not settled
-  (`runs/top_signoff.rst`).
-- Flat timing across the hierarchy fails: -126.2 ps setup and -54.4 ps hold in
-  func at the slow corner, on the flow's top parasitics, because the top's
-  tree places its east-edge stage registers up to 120 ps after the mean clock
-  arrival. The other modes and the fast corner were not run.
+- The top is not signed off. The checks of signoff-top-3 that had not
+  reported when this was written are listed in `runs/top_signoff.rst`.
+- Electrical: the pins over the 320 ps slew limit are all on L2 read-channel
+  input nets whose pins stand on the north edge over u_slice1, up to 122 um
+  from the first buffer in the channel: one pin in func at SS (356.7 ps), 12 in
+  shift and capture at SS, where the constraints drive the ports with the
+  tester's BUFx2. A wider wire or a buffer near those pins is the next step.
+- Slack: one func endpoint misses setup at SS by 0.023 ps (`vtx0_valid`, behind
+  ten hold buffers of the routed repair). The fix stage of commit ef3c71e
+  leaves +10.2 ps in the flow's timing (top-route-11); the sign-off command has
+  not judged that layout.
+- Flat timing across the hierarchy fails in every mode (func at SS: setup
+  -124.5 ps, hold -49.0 ps; hold -36.3 ps at FF). The top's tree clocks its own
+  registers 866 to 1,011 ps after the clock pin at SS and the slices' clock
+  pins 539 to 608 ps, so the slices' registers, which set the mean arrival
+  that the port budgets count from, run ahead of most of the top's.
+- `make signoff` has not been run end to end from a clean checkout.
 - Both levels are larger than the plan's estimates: the design holds about
   350,000 placed cells with the six slices, against 158,000. Both stay within
   the locked size bars.
@@ -80,7 +76,7 @@ Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
   not fit within its 54% as planned. The final revision is not started.
 - The bench takes about 50 s under the sign-off command, above the 40 s it asks
   for, and the slice's mutant draw passes with one mutant to spare.
-- CI runs `make check` in about 80 minutes, above the 20-minute aim.
+- CI runs `make check` in about 60 minutes, above the 20-minute aim.
 
 ## Building
 
