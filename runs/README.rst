@@ -349,6 +349,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um
      - `top_route.rst`
+   * - signoff-top-3
+     - 04b7d8e
+     - ``bfe_top``
+     - whole sign-off of top-route-10
+     - -0.023 (func SS, sign-off)
+     - -0.023
+     - +9.7 (FF, sign-off)
+     - none
+     - drc and lvs pass; electrical and slack open
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

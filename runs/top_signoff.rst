@@ -153,6 +153,12 @@ reported:
               1 of 32017 endpoints miss
    PASS  corners      14 of 14 items passed, 4705 s
    PASS  power        4 of 4 items passed, 5295 s
+   PASS  lvs          7 of 7 items passed, 7782 s
+   PASS  drc          3 of 3 items passed, 8401 s
+         note: the deck ran on 672 of the die's 3358 windows; --seed draws others
+         note: 272571 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  ir           2 of 3 items passed, 10468 s
+         fail pending/*: nothing fails under the pending row bfe_top:ir: remove the row
 
 Worst slack of each mode and corner, from the run's ``setup.rpt`` and
 ``hold.rpt`` (ns):
@@ -162,6 +168,11 @@ Worst slack of each mode and corner, from the run's ``setup.rpt`` and
    func     SS  setup -0.0000  hold 0.0390    shift/capture  SS  setup 0.1853  hold 0.0390
    func     TT  setup  0.1223  hold 0.0222    shift/capture  TT  setup 0.5153  hold 0.0222
    func     FF  setup  0.1858  hold 0.0097    shift/capture  FF  setup 0.6999  hold 0.0097
+
+The drop is 5.84 mV (0.83%) on VDD and 5.78 mV (0.83%) on VSS, worst at
+u_slice1 (362.076, 378.0), where signoff-top-1 read 3.84%: the M6 pair over the
+slices' middles takes the slices' current where the analysis draws it. The
+ir group failed only on the pending row, which is now removed.
 
 Against signoff-top-1 the slew faults fell from 30 pins (1.125 ns) to one in
 func, and every shift and capture slack item now passes. What is left:

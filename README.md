@@ -30,10 +30,10 @@ are estimates.
 | Channels between slices | at most 12 um | 10.42 um | top-route-7 |
 | Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD (VSS see `runs/top_signoff.rst`) | signoff-slice-3, signoff-top-3 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-3 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 51.3 ps slow, 46.7 typical (worst tree pin; register clock pins 44.4 and 33.7) | slice-closure-2, top-route-10 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,372 at synthesis | signoff-slice-3 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical (L2 input nets) and slack (0.023 ps at one endpoint) open, DRC, LVS, crossings, grid and power pass | signoff-slice-3, signoff-top-3 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical (L2 input nets) and slack (0.023 ps at one endpoint) open, DRC, LVS, IR drop, crossings, grid and power pass | signoff-slice-3, signoff-top-3 |
 
 ## What is closed and what is open
 
@@ -46,7 +46,7 @@ corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-10) is
 routed with no router marker. Its whole sign-off run (signoff-top-3) passes
 size, structure, design, equivalence, bench, rtl, coverage, placement, gatesim,
 mutants, crossings, grid, parasitics, corners, power, LVS by tracing and DRC,
-and every slack item but one; its IR drop on VDD is 0.83% against 1.5%. The
+and every slack item but one; its IR drop is 0.83% on each rail against 1.5%. The
 top's scan chains shift, its clock trees pass the project's clock check in
 every mode and corner, and its floorplan targets hold on the final layout.
 
