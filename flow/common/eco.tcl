@@ -40,6 +40,9 @@ proc repair_listed_slew {limit margin} {
     }
     dict set nets [get_full_name $net] $net
   }
+  if {[llength [lsearch -all $lines "*(VIOLATED)*"]] != [llength [lsearch -all -regexp $lines {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]]} {
+    error "slew repair: unread lines in $list"
+  }
   set_max_transition $limit [current_design]
   puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit"
   if {[dict size $nets] == 0} {

@@ -50,7 +50,12 @@ proc upsize_buffers {setup_target steps rounds} {
     set list [setting REPORTS .]/upsize_slew.txt
     report_check_types -max_slew -violators -no_line_splits > $list
     set file [open $list]
-    foreach line [split [read $file] "\n"] {
+    set lines [split [read $file] "\n"]
+    close $file
+    if {[llength [lsearch -all $lines "*(VIOLATED)*"]] != [llength [lsearch -all -regexp $lines {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]]} {
+      error "upsize: unread lines in $list"
+    }
+    foreach line $lines {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
         continue
       }
@@ -65,7 +70,6 @@ proc upsize_buffers {setup_target steps rounds} {
         }
       }
     }
-    close $file
     if {[dict size $picks] == 0} {
       break
     }
