@@ -160,6 +160,12 @@ reported:
    FAIL  ir           2 of 3 items passed, 10468 s
          fail pending/*: nothing fails under the pending row bfe_top:ir: remove the row
 
+The macros, routing, clocks, levels, goals, faults and record checks had not
+reported at 22:45, after 3 hours 20 minutes, while the run timed the slow
+corner's clock audit of func mode (shift's had taken about 30 minutes); the
+run was ended with the session, so it gave no verdict and wrote no figures to
+``signoff.csv``.
+
 Worst slack of each mode and corner, from the run's ``setup.rpt`` and
 ``hold.rpt`` (ns):
 

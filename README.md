@@ -52,8 +52,9 @@ every mode and corner, and its floorplan targets hold on the final layout.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top is not signed off. The checks of signoff-top-3 that had not
-  reported when this was written are listed in `runs/top_signoff.rst`.
+- The top is not signed off. signoff-top-3 was ended before its macros,
+  routing, clocks, levels, goals, faults and record checks reported, so it gave
+  no verdict (`runs/top_signoff.rst`).
 - Electrical: the pins over the 320 ps slew limit are all on L2 read-channel
   input nets whose pins stand on the north edge over u_slice1, up to 122 um
   from the first buffer in the channel: one pin in func at SS (356.7 ps), 12 in
