@@ -90,7 +90,7 @@ platform is read from `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: slice synthesis and placement with its gates, equivalence, the floorplan targets, early sign-off of both levels, and bench, coverage and mutants at both levels. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. About two hours. |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. More than four hours: the top's sign-off run alone had not finished after 3 hours 20 minutes (signoff-top-3). |
 | `make slice` | Slice to GDS, views, pictures and its clock check (`flow/slice/README.rst`). |
 | `make top-gds` | Top to GDS against the slice's views (`flow/top/README.rst`). |
 | `make model` | The two protocol models (needs the `rumur` package); not part of CI. |
