@@ -8,7 +8,7 @@
 # The pair is added after the clock tree. Built with the rest of the grid at the floorplan, it
 # changed the placer's routing estimate over the slices, and the placement that followed crowded
 # the channel between u_slice0 and u_slice1 at the north edge: global route -43.8 ps against
-# +38.6, and 358 router markers there after 21 minutes of detailed routing.
+# +38.6, and 358 router markers, 340 of them there, after 21 minutes of detailed routing.
 set slice [[ord::get_db] findMaster bfe_slice]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set height [expr {[$slice getHeight] / double($units)}]
