@@ -160,11 +160,21 @@ reported:
    FAIL  ir           2 of 3 items passed, 10468 s
          fail pending/*: nothing fails under the pending row bfe_top:ir: remove the row
 
-The macros, routing, clocks, levels, goals, faults and record checks had not
-reported at 22:45, after 3 hours 20 minutes, while the run timed the slow
-corner's clock audit of func mode (shift's had taken about 30 minutes); the
+   PASS  exceptions   3 of 3 items passed, 12652 s
+   FAIL  clocks       23 of 24 items passed, 12653 s
+         fail port_skew/func/SS/gpu_clk: 0.071641 ns (at most 0.0588), g_tri_stage[0].u_stage.read_pointer$_DFFE_PP_/CLK
+              at 0.8173, mean 0.8889; 103 of 7265 port registers over
+   PASS  constrained  26 of 26 items passed, 12653 s
+   PASS  sdc          33 of 33 items passed, 12657 s
+   PASS  macros       7 of 7 items passed, 12724 s
+
+The routing, levels, goals, faults and record checks had not reported at
+23:00, after 3 hours 35 minutes, while the routing check ran tile by tile; the
 run was ended with the session, so it gave no verdict and wrote no figures to
-``signoff.csv``.
+``signoff.csv``. The clocks failure is the spread of the top's tree that flat
+timing shows below: registers that take port budgets sit up to 71.6 ps from
+the mean arrival of such registers, against 58.8 ps allowed. It is listed in
+``signoff/pending``.
 
 Worst slack of each mode and corner, from the run's ``setup.rpt`` and
 ``hold.rpt`` (ns):

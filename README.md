@@ -33,7 +33,7 @@ are estimates.
 | Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-3 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 51.3 ps slow, 46.7 typical (worst tree pin; register clock pins 44.4 and 33.7) | slice-closure-2, top-route-10 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,372 at synthesis | signoff-slice-3 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical (L2 input nets) and slack (0.023 ps at one endpoint) open, DRC, LVS, IR drop, crossings, grid and power pass | signoff-slice-3, signoff-top-3 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical (L2 input nets), slack (0.023 ps at one endpoint) and clocks (port skew 71.6 ps) open, DRC, LVS, IR drop, crossings, grid and power pass | signoff-slice-3, signoff-top-3 |
 
 ## What is closed and what is open
 
@@ -45,16 +45,18 @@ coverage, gatesim, equivalence, crossings, slack in every mode at both
 corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-10) is
 routed with no router marker. Its whole sign-off run (signoff-top-3) passes
 size, structure, design, equivalence, bench, rtl, coverage, placement, gatesim,
-mutants, crossings, grid, parasitics, corners, power, LVS by tracing and DRC,
-and every slack item but one; its IR drop is 0.83% on each rail against 1.5%. The
+mutants, crossings, grid, parasitics, corners, power, LVS by tracing, DRC,
+exceptions, constrained, sdc and macros, and every slack item but one; its IR drop is 0.83% on each rail against 1.5%. The
 top's scan chains shift, its clock trees pass the project's clock check in
 every mode and corner, and its floorplan targets hold on the final layout.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top is not signed off. signoff-top-3 was ended before its macros,
-  routing, clocks, levels, goals, faults and record checks reported, so it gave
-  no verdict (`runs/top_signoff.rst`).
+- The top is not signed off. signoff-top-3 was ended before its routing,
+  levels, goals, faults and record checks reported, so it gave no verdict
+  (`runs/top_signoff.rst`). Its clocks check fails on port skew: registers
+  that take port budgets sit up to 71.6 ps from their mean clock arrival at
+  SS, against 58.8 ps, the same spread of the top's tree as under flat timing.
 - Electrical: the pins over the 320 ps slew limit are all on L2 read-channel
   input nets whose pins stand on the north edge over u_slice1, up to 122 um
   from the first buffer in the channel: one pin in func at SS (356.7 ps), 12 in
