@@ -46,9 +46,10 @@ corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-10) is
 routed with no router marker. Its whole sign-off run (signoff-top-3) passes
 size, structure, design, equivalence, bench, rtl, coverage, placement, gatesim,
 mutants, crossings, grid, parasitics, corners, power, LVS by tracing, DRC,
-exceptions, constrained, sdc and macros, and every slack item but one; its IR drop is 0.83% on each rail against 1.5%. The
-top's scan chains shift, its clock trees pass the project's clock check in
-every mode and corner, and its floorplan targets hold on the final layout.
+exceptions, constrained, sdc and macros, and every slack item but one; its IR
+drop is 0.83% on each rail against 1.5%. The top's scan chains shift, its
+clock trees pass the project's clock-slew check in every mode and corner, and
+its floorplan targets hold on the final layout.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
