@@ -233,7 +233,7 @@ The setup miss is one path, ``u_arbiter1.l2_wdata[114]`` to the output
 ``l2_1_wdata[114]``, whose long net to the north edge took three slew repair
 buffers in round 1 (up to 101 ps a stage at SS). In round 2 the setup repair
 reached +10.1 ps on its estimate, then took its nine resizes back because the
-full timing of the changed nets came out worse (RSZ-9930 in
+full timing of the changed nets came out worse (its note in
 ``5_3_eco.log``). The two slew pins are inputs of buffers that round 2 added.
 Both stand as flow figures; the sign-off run on this layout is in
 ``top_signoff.rst``.
@@ -243,7 +243,7 @@ Routed fix stage (top-route-11)
 
 top-route-11 is top-route-10's routed repair database taken through the new
 fix stage of commit ef3c71e (``5_4_fix``), four threads. The resizer's setup
-repair had taken its changes back in both rounds of top-route-10 (RSZ-9930:
+repair had taken its changes back in both rounds of top-route-10 (round 2:
 +10.1 ps on its own steps, -103 ps when it timed the design in full). The fix
 stage grows the slowest buffer of each path under the 10 ps setup margin, and
 the buffer that drives each pin over the slew limit, two sizes a step, timed on
