@@ -243,8 +243,9 @@ Routed fix stage (top-route-11)
 
 top-route-11 is top-route-10's routed repair database taken through the new
 fix stage of commit ef3c71e (``5_4_fix``), four threads. The resizer's setup
-repair had taken its changes back in both rounds of top-route-10 (round 2:
-+10.1 ps on its own steps, -103 ps when it timed the design in full). The fix
+repair had taken its changes back in round 2 of top-route-10 (+10.1 ps on its
+own steps, -103 ps when it timed the design in full), and again in a trial on
+the same routed repair database outside the flow (-16.3 ps left). The fix
 stage grows the slowest buffer of each path under the 10 ps setup margin, and
 the buffer that drives each pin over the slew limit, two sizes a step, timed on
 the extracted wires, for up to five steps:
