@@ -23,25 +23,14 @@ proc net_pins {net} {
 # limit asks (4,430 nets on the routed top), so every other net is held as it is while it runs.
 proc repair_listed_slew {limit margin} {
   set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-  set list [setting REPORTS .]/eco_slew_nets.txt
-  report_check_types -max_slew -violators -no_line_splits > $list
-  set file [open $list]
-  set lines [split [read $file] "\n"]
-  close $file
   set nets {}
-  foreach line $lines {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
+  foreach name [slew_violators [setting REPORTS .]/eco_slew_nets.txt] {
     set pins [get_pins -quiet $name]
     set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $name]}]
     if {[llength $net] != 1} {
       error "slew repair: no net for $name"
     }
     dict set nets [get_full_name $net] $net
-  }
-  if {[llength [lsearch -all $lines "*(VIOLATED)*"]] != [llength [lsearch -all -regexp $lines {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]]} {
-    error "slew repair: unread lines in $list"
   }
   set_max_transition $limit [current_design]
   puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit"

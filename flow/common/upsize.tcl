@@ -14,15 +14,32 @@ proc stronger_buffer {master steps} {
   return [lindex $::upsize_ladder $to]_$flavor
 }
 
+# the pins over the slew limit, from the timer's report, which LIST keeps
+# A line marked VIOLATED that does not read as pin, limit, slew and slack stops the stage.
+proc slew_violators {list} {
+  report_check_types -max_slew -violators -no_line_splits > $list
+  set file [open $list]
+  set lines [split [read $file] "\n"]
+  close $file
+  set names {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      error "slew report: unread line in $list: $line"
+    }
+  }
+  return $names
+}
+
 # Upsize the slowest buffer on each path that misses setup at the slow corner, and the buffer that
 # drives each pin over the slew limit, until none is left or no buffer can grow. The wires stay as
 # extracted, so each step is timed on the routed parasitics; the stage then routes the changed
 # nets again and extracts them.
-# On the routed top the resizer's own setup repair took its changes back each time: +10.1 ps on its
-# steps, -103 ps when it timed the design in full (top-route-10).
+# On the routed top the resizer's own setup repair took its changes back in round 2 of top-route-10
+# (+10.1 ps on its steps, -103 ps when it timed the design in full) and in a trial after it.
 proc upsize_buffers {setup_target steps rounds} {
   set scene [sta::find_scene slow]
-  set changed {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set picks {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
@@ -47,18 +64,7 @@ proc upsize_buffers {setup_target steps rounds} {
         dict set picks [get_full_name $worst] $worst
       }
     }
-    set list [setting REPORTS .]/upsize_slew.txt
-    report_check_types -max_slew -violators -no_line_splits > $list
-    set file [open $list]
-    set lines [split [read $file] "\n"]
-    close $file
-    if {[llength [lsearch -all $lines "*(VIOLATED)*"]] != [llength [lsearch -all -regexp $lines {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]]} {
-      error "upsize: unread lines in $list"
-    }
-    foreach line $lines {
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-      }
+    foreach name [slew_violators [setting REPORTS .]/upsize_slew.txt] {
       set pins [get_pins -quiet $name]
       if {![llength $pins]} {
         continue
@@ -77,10 +83,8 @@ proc upsize_buffers {setup_target steps rounds} {
       set master [get_property $inst ref_name]
       set to [stronger_buffer $master $steps]
       replace_cell $inst $to
-      dict set changed $name 1
       puts "upsize: round $round $name $master to $to"
     }
     puts "upsize: round $round, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
   }
-  return [dict keys $changed]
 }
