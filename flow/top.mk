@@ -35,7 +35,8 @@ top_layout_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bfe_top NETLIST=$(TOP_NETLI
 	RESULTS=$(TOP_BUILD) REPORTS=$(TOP_BUILD)/reports SIGNOFF_MODE=func SIGNOFF_ROLE=slow \
 	TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=$(TOP_TAP_DISTANCE) MACRO_HALO=$(TOP_MACRO_HALO) \
 	M5_STRAP='$(TOP_M5_STRAP)' M6_STRAP='$(TOP_M6_STRAP)' M7_STRAP='$(TOP_M7_STRAP)' SLICE_M6_STRAP='$(TOP_SLICE_M6_STRAP)' \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_ENABLE=scan_en
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_ENABLE=scan_en \
+	PORT_CELL_ROWS=$(TOP_PORT_CELL_ROWS)
 TOP_COMMON = flow/common/load.tcl flow/top/config.mk flow/top/place.sdc $(TOP_SDC)
 
 # stage environment after placement, timed at the slow and fast corners
@@ -46,6 +47,7 @@ top_corner_env = $(top_layout_env) LIBERTY_SLOW='$(TOP_LIBERTY_SLOW)' LIBERTY_FA
 	CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) TREE_SDC=$(TOP_SDC) \
 	CLOCK_SIZES='$(TOP_CLOCK_SIZES)' CLOCK_SIZING_SLEW=$(TOP_CLOCK_SIZING_SLEW) \
 	CLOCK_SPLIT_LENGTH=$(TOP_CLOCK_SPLIT_LENGTH) CLOCK_SPLIT_BUFFER=$(TOP_CLOCK_SPLIT_BUFFER) \
+	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) BUS_LAYERS=$(TOP_BUS_LAYERS) \
 	BUS_SPREAD='$(TOP_BUS_SPREAD)'
 top_routed_env = $(top_corner_env) SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1
@@ -93,7 +95,7 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/global_
 $(TOP_BUILD)/3_2_resize.odb: $(TOP_BUILD)/3_1_global_place.odb flow/common/resize.tcl $(TOP_COMMON)
 	$(call layout,flow/common/resize.tcl,$(TOP_LOGS)/3_2_resize.log,$(top_layout_env) INPUT_DB=$<)
 
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/top/detail_place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/top/detail_place.tcl flow/top/port_cells.tcl $(TOP_COMMON)
 	$(call layout,flow/top/detail_place.tcl,$(TOP_LOGS)/3_3_place.log,$(top_layout_env) INPUT_DB=$<)
 
 # paths and congestion of the placed top

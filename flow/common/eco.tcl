@@ -33,7 +33,23 @@ proc repair_listed_slew {limit margin} {
     dict set nets [get_full_name $net] $net
   }
   set_max_transition $limit [current_design]
-  puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit"
+
+  # Nets that the layout holds already (such as port nets whose buffer could only stand far off)
+  # stay out of the repair, and are held again after it.
+  set fixed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend fixed $net
+    }
+  }
+  set kept 0
+  foreach name [dict keys $nets] {
+    if {[[sta::sta_to_db_net [dict get $nets $name]] isDoNotTouch]} {
+      dict unset nets $name
+      incr kept
+    }
+  }
+  puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit, $kept held nets left out"
   if {[dict size $nets] == 0} {
     return
   }
@@ -42,6 +58,9 @@ proc repair_listed_slew {limit margin} {
   unset_dont_touch [dict values $nets]
   repair_design -slew_margin $margin
   unset_dont_touch $held
+  foreach net $fixed {
+    $net setDoNotTouch 1
+  }
 }
 
 # repair on the extracted wires and route what changed

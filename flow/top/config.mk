@@ -33,6 +33,7 @@ TOP_SLICE_M6_STRAP = 0.576 0.096
 TOP_ROUTING_LAYERS = M1-M7
 TOP_SIGNAL_LAYERS = M2-M7
 TOP_PLACE_DENSITY = 0.60
+TOP_PORT_CELL_ROWS = 8
 
 # clock tree
 # LVT buffers keep the insertion delay short. The slew aim of 50 ps holds at the slow corner,
@@ -42,10 +43,14 @@ TOP_CLOCK_WIRE_LAYER = M5
 TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_MAX_SLEW = 50
-# Drivers are then sized until the estimate is under 42 ps, as in the slice. Routed trunks of 150 um
-# and more reached 93 ps where the estimate gave under 42, so clock nets longer than 60 um are split
-# first. At 80 um a BUFx24 net of 72 um with six loads spread over 84 um still reached 61.1 ps.
-TOP_CLOCK_SPLIT_LENGTH = 60
+# Routed trunks of 150 um and more reached 93 ps where the estimate gave under 42, so the tree
+# builder puts a cell at least every 60 um (at 80 um a BUFx24 net of 72 um with six loads spread over
+# 84 um still reached 61.1 ps). Splitting the long nets after the tree instead, as before, added up to
+# 19 buffers on a path and left the top's port registers at 837 to 962 ps after the tree at the slow
+# corner; with the builder's own spacing they lay at 646 to 701 ps for the same placement. Drivers
+# are then sized until the estimate is under 42 ps, as in the slice.
+TOP_CLOCK_BUFFER_DISTANCE = 60
+TOP_CLOCK_SPLIT_LENGTH =
 TOP_CLOCK_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
 TOP_CLOCK_SIZES = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CLOCK_SIZING_SLEW = 42

@@ -12,7 +12,8 @@ source $::env(LAYOUT_HOOKS)
 estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW)
+  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) \
+  -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
 
 # time the ports against the built tree
 # The stage starts from the plain constraints, since the placement ones move the slice pins by the

@@ -7,6 +7,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # buses about 200 ps faster than the rules do, so repairs on them left the buses short.
 source $::env(LAYOUT_HOOKS)
 estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# stand the L2 port cells under their pins
+source flow/top/port_cells.tcl
 estimate_parasitics -placement
 
 # repair setup at the slow corner

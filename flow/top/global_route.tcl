@@ -25,9 +25,11 @@ foreach corner {slow fast} {
 
 # Repair setup and hold on the global routes, and route the touched nets again. The slew and load
 # repair is left out, because on these routes it buffered 25,000 nets for edges over the slices
-# rather than for a broken limit, and setup then closed 110 ps worse.
+# rather than for a broken limit, and setup then closed 110 ps worse. Setup repair leaves out its
+# finish, which here once put in 15,211 slew buffers over the spine, left 11,197 overflow in the
+# global routes and 29,600 router markers.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup_without_finish $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
@@ -37,7 +39,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # cells then leave, and the second took another third off the TNS.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup_without_finish $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
