@@ -360,6 +360,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc and lvs pass; electrical and slack open
      - 
      - `top_signoff.rst`
+   * - top-route-12
+     - ba7740b
+     - ``bfe_top``
+     - synthesis to GDS; tree builder's 60 um spacing, L2 input cells under their pins, global-route repair without its finish
+     - +13.2 (extracted)
+     - 0
+     - +12.0 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

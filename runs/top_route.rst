@@ -264,3 +264,68 @@ x = 239.8 um, so 122 um of wire hangs on the port's stated driver, and the
 stage has no buffer to grow there. A wider wire, a buffer near the pin or a pin
 over the channel would serve. Not judged by the sign-off command yet.
 
+
+Tree spacing and L2 input cells (top-route-12)
+----------------------------------------------
+
+top-route-12 is commit ba7740b built from the top's floorplan to GDS at eight
+threads on top-route-10's synthesized netlist; the floorplan, global placement
+and port repair DEFs have the same checksums as top-route-10's.
+
+Clock tree. signoff-top-3 failed port skew (71.6 ps against 58.8) and flat
+timing failed in every mode. Read from top-route-10's tree stage (slow corner,
+placement wires, each register at the mean of its early and late arrival):
+the split of long clock nets after the tree put up to 19 buffers on one path
+(34 stages from the root to ``g_tri_stage[3]``, whose trunk ran west to
+x = 267 um and back), the port registers lay at 837 to 962 ps
+(``g_tri_stage[3]`` 955 ps on average, ``g_tri_stage[0]`` 865 ps), and the
+slices' internal registers (pin plus the view's 279.0 ps) 43 to 101 ps ahead of
+the top's mean. Two trials of the tree stage on the same placement, outside the
+flow: the tree builder's own buffer spacing of 60 um with no split left the
+port registers at 646 to 701 ps and the slices 16 to 24 ps after the top's
+mean; the old tree evened out afterwards by the router's tree repair added
+5,819 hold buffers and was not taken further. The flow now takes the first.
+After 60 um spacing, four clock nets run 60.7 to 78.5 um from driver to
+farthest load (three of them leaf nets with 2 to 12 loads).
+
+L2 inputs. In top-route-10 every L2 input over u_slice1 but 38 fed a cell in a
+channel mouth, and the routed repair's slew step had added buffers there on
+port nets (``load_slew94919`` at x = 239.8 um for a pin at x = 362.3 um,
+47 fF). The detailed-placement stage now moves each cell of an L2 input's net
+that stands north of the spine, and the buffers in line behind it, to the top
+eight spine rows under the pin, and holds the port net. A first build that
+moved outputs too (2,714 cells into the top row) ended detailed routing with
+26,741 markers, and one with inputs alone (819 cells, eight rows) with 29,597;
+both had the same cause, below.
+
+Global-route repair. In both failed builds the setup repair on the global
+routes ended with a step that sizes every cell together, which inserted 15,211
+buffers (load_slew cells: 19,277 against 3,558 before it) and left 11,197
+overflow in the global routes; the markers lay at the spine's edges under the
+slices (x 275 to 525 um, y 275 to 300 um; 82 to 86 markers a window where
+there were more nets than tracks). Trials from the same tree database, outside
+the flow: with steps of a few cells the repair still inserted 15,723; without
+its finish 309 went in, and the router ended its first call with 0 markers in
+105 s. Trials with only one of the two changes (tree spacing on top-route-10's
+placement; L2 cells with the old tree) also routed clean, and their repair's
+finish inserted no buffer. The flow now leaves the finish out on the global
+routes.
+
+.. code-block:: text
+
+   3_3_place          819 cells moved under 564 L2 inputs; slow setup 15.5 ps
+   4_cts              slow, setup 8.2 (TNS 0.0), hold 36.6; fast, setup 238.2, hold 10.0
+                      top mean 632.6 ps (SS), slices' internal +24.1 to +33.8 ps from it
+   5_1_first_routes   slow, setup -47.2 (TNS -164.9), hold 35.2; fast, setup 184.7, hold 8.7
+   5_1_global_route   slow, setup 73.6 (TNS 0.0), hold 12.2; fast, setup 252.6, hold 10.0
+   5_2_route          0 router markers after the first call (120 s)
+   5_3_routed         slow, setup 21.7 (TNS 0.0), hold -3.0; fast, setup 218.8, hold -0.1
+   round 1            slew repair of 222 nets (219 buffers); 1,876 hold buffers; 4,242 nets rerouted, 0 markers
+   5_3_eco_1          slow, setup -6.9 (TNS -6.9), hold 39.8; fast, setup 202.7, hold 12.0
+   round 2            slew repair of 8 nets; 439 hold buffers; 764 nets rerouted, 0 markers
+   5_3_eco_2          slow, setup 13.2 (TNS 0.0), hold 41.1; fast, setup 202.7, hold 12.0
+   5_4_fix, 6_final   unchanged: slow setup 13.2, hold 41.1; fast setup 202.7, hold 12.0
+   slew over 320 ps   none in the flow's report (func, slow corner)
+
+From global route to the merged GDS the build took 6.5 minutes. The sign-off run on
+this layout is signoff-top-4 in ``top_signoff.rst``.
