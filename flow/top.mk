@@ -137,12 +137,14 @@ TOP_ECO_REPAIRS ?= slew setup hold
 TOP_ECO_SLEW_LIMIT ?= 320
 TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_HOLD_MARGIN ?= 5
+# the func mode's constant test controls, set free while slew is listed and repaired
+TOP_ECO_SLEW_CONSTANTS ?= scan_en=0 scan_mode=0
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/upsize.tcl flow/common/markers.tcl \
 		$(TOP_CORNERS)
 	$(call layout,flow/common/eco.tcl,$(TOP_LOGS)/5_3_eco.log,$(top_routed_env) INPUT_DB=$< \
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_CONSTANTS='$(TOP_ECO_SLEW_CONSTANTS)' \
 		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
 # last setup and slew misses on the routed top: the slowest buffer of each failing path and each

@@ -21,7 +21,29 @@ proc net_pins {net} {
 # repair slew on the nets that come within a margin of the limit, and on no other net
 # A repair of the whole design also buffers nets over the hardened blocks for sharper edges than any
 # limit asks (4,430 nets on the routed top), so every other net is held as it is while it runs.
+# Ports that case analysis holds constant in the mode of the flow (ECO_SLEW_CONSTANTS, as port=value)
+# are set free while slew is listed and repaired: the router's timer gives a constant net no edge,
+# while the sign-off timer reads its slew (539 to 567 ps at SS on the routed top's scan_mode nets,
+# which the flow's report left out).
+proc set_constants {pairs free} {
+  set current [sta::cmd_mode_name]
+  foreach mode {slow fast} {
+    set_mode $mode
+    foreach pair $pairs {
+      lassign [split $pair =] port value
+      if {$free} {
+        unset_case_analysis [get_ports $port]
+      } else {
+        set_case_analysis $value [get_ports $port]
+      }
+    }
+  }
+  set_mode $current
+}
+
 proc repair_listed_slew {limit margin} {
+  set constants [setting ECO_SLEW_CONSTANTS]
+  set_constants $constants 1
   set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
   set nets {}
   foreach name [slew_violators [setting REPORTS .]/eco_slew_nets.txt] {
@@ -51,6 +73,7 @@ proc repair_listed_slew {limit margin} {
   }
   puts "slew repair: [dict size $nets] nets within $margin% of the $limit limit, $kept held nets left out"
   if {[dict size $nets] == 0} {
+    set_constants $constants 0
     return
   }
   set held [get_nets *]
@@ -61,6 +84,7 @@ proc repair_listed_slew {limit margin} {
   foreach net $fixed {
     $net setDoNotTouch 1
   }
+  set_constants $constants 0
 }
 
 # repair on the extracted wires and route what changed
