@@ -371,6 +371,50 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 0 router markers
      - 728.73 x 458.73 um
      - `top_route.rst`
+   * - top-route-13
+     - 6804d45
+     - ``bfe_top``
+     - routed repair lists slew with scan_en and scan_mode set free; otherwise as top-route-12
+     - +13.2 (extracted)
+     - 0
+     - +12.0 (FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `top_route.rst`
+   * - top-route-spacing-trial
+     - 9dd00ee (working copy)
+     - ``bfe_top``
+     - twice the least spacing on M6 and M7 for the L2 input wires (not kept)
+     - +11.1 (extracted)
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0 router markers; 177 slew faults in the flow's report
+     - 
+     - `top_route.rst`
+   * - signoff-top-4
+     - 9dd00ee
+     - ``bfe_top``
+     - whole sign-off of top-route-12, SIGNOFF FAIL
+     - +17.7 (func SS, sign-off)
+     - 0
+     - +11.5 (FF, sign-off)
+     - none
+     - drc and lvs pass; electrical open; slack and clocks fail only on stale pending rows; levels fails on the slice's stale report
+     - 
+     - `top_signoff.rst`
+   * - signoff-top-5
+     - 6804d45
+     - ``bfe_top``
+     - electrical, slack and clocks on top-route-13
+     - +18.8 (func SS, sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - none
+     - electrical: 42 L2 input pins in shift and capture at SS
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -329,3 +329,40 @@ routes.
 
 From global route to the merged GDS the build took 6.5 minutes. The sign-off run on
 this layout is signoff-top-4 in ``top_signoff.rst``.
+
+Test controls in the slew repair (top-route-13)
+-----------------------------------------------
+
+signoff-top-4 read slew faults on the scan_mode tree in func at SS
+(``load_slew77621/A`` 519.1 ps, and six pins of the logic that it feeds near
+the south slices), which the flow's own report did not list: scan_mode is held
+constant by case analysis in every mode, and the router's timer gives a
+constant net no edge (0 ps at ``_045629_/Y``), where the sign-off timer reads
+539 ps. With the case analysis on scan_en and scan_mode lifted, the router's
+timer read the same pins as the sign-off run (566.8 ps at
+``load_slew77621/A``). Commit 6804d45 lifts it while the routed repair lists
+and repairs slew, and sets it back after.
+
+Trial, not kept: the L2 input wires at the least pitch carried up to 42 fF in
+the sign-off extraction (``l2_1_rdata[206]``, a straight 160 um M7 drop to
+``rebuffer1907`` under its pin), so the tester's BUFx2 reached 356 ps at the
+pin and 414 ps at the far end in shift and capture at SS. A build with twice
+the least spacing on M6 and M7 for these nets (a non-default rule) routed
+clean, but the router could not keep the rule between the dense pins at the
+north edge and ran the wires along the edge on M2 to M5 (written as tapers):
+177 pins over the limit in the flow's own func report, up to 624 ps. The rule
+was dropped again.
+
+top-route-13 is commit 6804d45 built from the floorplan at four threads. Its
+placement, tree, global and detailed routes are those of top-route-12 (the
+tree stage's DEF has the same checksum).
+
+.. code-block:: text
+
+   5_2_route          0 router markers after the first call
+   5_3_routed         slow, setup 21.7 (TNS 0.0), hold -3.0; fast, setup 218.8, hold -0.1
+   round 1            slew repair of 224 nets; 0 markers
+   5_3_eco_1          slow, setup -5.5 (TNS -5.5), hold 39.8; fast, setup 202.8, hold 12.0
+   round 2            slew repair of 11 nets; 0 markers
+   5_3_eco_2, 6_final slow, setup 13.2 (TNS 0.0), hold 41.1; fast, setup 202.8, hold 12.0
+   slew over 320 ps   none in the flow's report, nor with scan_en and scan_mode set free

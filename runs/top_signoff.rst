@@ -228,3 +228,81 @@ places its own registers 866 to 1,011 ps after the clock pin at SS and the
 slices' clock pins 539 to 608 ps after it, so the slices' registers, 279 ps
 further in, arrive before most of the top's. Balancing the top's registers to
 the slices' internal arrival is the open step.
+
+Balanced tree (signoff-top-4) and test controls (signoff-top-5)
+---------------------------------------------------------------
+
+signoff-top-4 is the whole sign-off run on top-route-12 (commit ba7740b's
+layout; run from commit 9dd00ee, ``signoff run signoff/bfe_top.toml -j 12
+--record``), which ended after 2 hours 48 minutes:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, rtl, bench, coverage, placement, gatesim,
+        crossings (15/15), mutants, grid, lvs, parasitics, corners, drc, macros, power,
+        exceptions, constrained, sdc, ir, routing (6/6), goals
+   OPEN electrical   13 of 19 items passed
+   FAIL slack        57 of 58: every timing item passes; the pending row bfe_top:slack is stale
+   FAIL clocks       24 of 25: every clock item passes; the pending row bfe_top:clocks is stale
+   FAIL levels       bfe_slice's report (signoff-slice-3) predates a change of rtl/bfe_bus_stage.sv
+   SIGNOFF FAIL bfe_top (not signed off)
+
+Port skew of gpu_clk is 30.0 ps against 58.8 (71.6 ps in signoff-top-3), and
+the worst clock slew 31.8 ps. IR drop is 0.834% on VDD and 0.826% on VSS. The
+slack and clocks items all pass; their failures are the pending rows, which
+the run was started with and which are now removed. ``rtl/bfe_bus_stage.sv``
+is in the slice's file list but is instantiated only at the top; it changed in
+commit 4a400f0, seven minutes after signoff-slice-3's report, so the levels
+check asks for a new slice run (signoff-slice-4).
+
+Worst slack of each mode and corner (ns), from each run's timing tables:
+
+.. code-block:: text
+
+                 signoff-top-4 (top-route-12)      signoff-top-5 (top-route-13)
+   func     SS   setup 0.0177  hold 0.0401         setup 0.0188  hold 0.0397
+   func     TT   setup 0.1576  hold 0.0234         setup 0.1586  hold 0.0231
+   func     FF   setup 0.2165  hold 0.0115         setup 0.2161  hold 0.0113
+   shift    SS   setup 0.3288  hold 0.0383         setup 0.3289  hold 0.0383
+   shift    TT   setup 0.6244  hold 0.0231         setup 0.6244  hold 0.0231
+   shift    FF   setup 0.7854  hold 0.0115         setup 0.7854  hold 0.0113
+
+(capture reads the same as shift in both runs.)
+
+Electrical in signoff-top-4: func at SS 9 pins over the 320 ps limit, TT 2,
+shift and capture at SS 51 and at TT 2. Seven of them are the scan_mode tree
+(``load_slew77621/A`` 519.1 ps), which the flow's timer had not listed
+because case analysis holds scan_mode constant (``top_route.rst``,
+top-route-13). In shift and capture at SS, 42 more are L2 read-channel inputs:
+their wires now drop straight down on M7 from the pins to the cells under
+them, but at the least pitch the extraction reads up to 42 fF on such a wire,
+and the tester's BUFx2 reaches 356.3 ps at the pin of ``l2_1_rdata[206]`` and
+413.7 ps at ``rebuffer1907/A``. Two more (``rebuffer325/A``, ``rebuffer350/A``,
+322 to 323 ps) were within a few ps of the limit.
+
+signoff-top-5 is ``signoff run --only electrical,slack,clocks`` on top-route-13
+(commit 6804d45's layout, ``-D layout=build/top_n2/6_final``, three cores).
+Electrical: every func item and every TT and FF item passes; shift and capture
+at SS keep the 42 L2 input pins (worst ``rebuffer1907/A`` 413.7 ps), and
+that item stays open in ``signoff/pending``. Slack: every timing item passes
+(the stale row fails it, as above).
+
+The project's own checks:
+
+.. code-block:: text
+
+   make scan-top (top-route-12 netlists, named on the command line)
+                            PASS, 16 chains (6,782 bits compared on the longest); slice PASS, 8 chains
+   floorplan targets (top-route-12 6_final.def)
+                            0 failures; SLVT 5,296 of 78,937 cells, 6.7%
+   make flat-timing (signoff-top-4 parasitics, signoff-slice-3's slice)
+                            func SS setup -21.1 ps (FAIL), hold +21.9 ps; func FF setup +173.5,
+                            hold +9.2; shift and capture SS setup +328.5, hold +21.9; FF
+                            setup +785.3, hold +9.2
+
+Flat timing was -124.5 ps of setup and -49.0 ps of hold at func SS on
+signoff-top-3. What is left runs from ``g_tri_stage[3].u_stage.read_pointer``
+(clocked at 683.0 ps) to the ``tri3_data`` outputs, whose budget flat counts
+from ``u_slice1/u_read_cache.u_miss_tracker.g_entry[28].way[1]``, the register
+nearest the mean arrival once the slices' registers count. The
+hierarchical run counts it from a top register and passes these outputs.
