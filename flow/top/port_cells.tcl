@@ -2,14 +2,17 @@
 
 # The L2 pins stand on the north edge over the middle slice, where no row lies. The port repair
 # stands each port's cell at the nearest row, which is a channel mouth up to 120 um aside, and the
-# router then runs the pin's wire along the die edge to it. In the routed top such input wires held
-# up to 47 fF, and the tester's BUFx2 drove them over the slew limit at the slow corner. Each cell on
-# an input's net, and each buffer in line behind it, that stands north of the spine moves to the
-# spine's north edge under its pin, so that the wire drops straight down on M7 over the slice (about
-# 160 um, 25 fF) as the plan has it. The cells go to the top PORT_CELL_ROWS rows in turn, since all
-# 2,714 cells of inputs and outputs in the top row alone left 26,700 router markers there. Outputs
-# keep their places: their own buffers drive the long wires. The input's net is then held, so that
-# no later repair puts a buffer on it, which could only stand in a channel again.
+# router then runs the pin's wire along the die edge to it. In the routed top such input wires
+# held up to 47 fF, and the tester's BUFx2 drove them over the slew limit at the slow corner. Each
+# cell on an input's net, and each buffer in line behind it, that stands north of the spine moves
+# to the spine's north edge under its pin, so that the wire drops straight down on M7 over the
+# slice (about 160 um) as the plan has it; at the least pitch the sign-off extraction still reads
+# up to 42 fF on such a wire. The cells go to the top PORT_CELL_ROWS rows in turn, so that they
+# crowd no single row. (A build that also moved the outputs' cells, 2,714 in all, into the top row
+# left 26,741 router markers; the global-route repair's finish had put 12,805 buffers in on that
+# build, and it was not repeated without them.) Outputs keep their places: their own buffers drive
+# the long wires. The input's net is then held, so that no later repair puts a buffer on it, which
+# could only stand in a channel again.
 set block [ord::get_db_block]
 set north_slices {}
 set die_top [[$block getDieArea] yMax]
@@ -94,4 +97,5 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
   incr held
 }
-puts "port cells: $moved cells moved under $held L2 inputs over the north slices, into $::env(PORT_CELL_ROWS) rows from [expr {$row_y / 1000.0}] um"
+puts [format "port cells: %d cells moved under %d L2 inputs, into %d rows from %.2f um" \
+  $moved $held $::env(PORT_CELL_ROWS) [expr {$row_y / 1000.0}]]
