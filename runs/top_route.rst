@@ -299,14 +299,15 @@ moved outputs too (2,714 cells into the top row) ended detailed routing with
 both had the same cause, below.
 
 Global-route repair. In both failed builds the setup repair on the global
-routes ended with a step that sizes every cell together, which inserted 15,211
-buffers (load_slew cells: 19,277 against 3,558 before it) and left 11,197
+routes ended with a step that sizes every cell together, which inserted 12,805
+and 15,211 buffers (in the second build, load_slew cells: 19,277 against
+3,558 before it) and left 8,531 and 11,197
 overflow in the global routes; the markers lay at the spine's edges under the
 slices (x 275 to 525 um, y 275 to 300 um; 82 to 86 markers a window where
-there were more nets than tracks). Trials from the same tree database, outside
-the flow: with steps of a few cells the repair still inserted 15,723; without
-its finish 309 went in, and the router ended its first call with 0 markers in
-105 s. Trials with only one of the two changes (tree spacing on top-route-10's
+there were more nets than tracks). From the second build's tree database:
+with steps of a few cells (in the flow, and in a trial outside it) the repair still inserted 15,723; without
+its finish (a trial outside the flow) 309 went in, and the router ended its
+first call with 0 markers in 105 s. Trials with only one of the two changes (tree spacing on top-route-10's
 placement; L2 cells with the old tree) also routed clean, and their repair's
 finish inserted no buffer. The flow now leaves the finish out on the global
 routes.

@@ -293,6 +293,10 @@ The project's own checks:
 
    make scan-top (top-route-12 netlists, named on the command line)
                             PASS, 16 chains (6,782 bits compared on the longest); slice PASS, 8 chains
+   make top-clocks (top-route-13, flow's extraction)
+                            pass: gpu_clk register insertion 644.8-701.0 ps at slow (866.0-1010.6
+                            on top-route-10), slices' clock pins 398.5-410.3 ps, worst tree pin
+                            slew 47.2 ps (slow) and 40.2 ps (typical)
    floorplan targets (top-route-12 6_final.def)
                             0 failures; SLVT 5,296 of 78,937 cells, 6.7%
    make flat-timing (signoff-top-4 parasitics, signoff-slice-3's slice)

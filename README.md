@@ -31,7 +31,7 @@ figures rest on the memories' typical-only timing views and are estimates.
 | Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
 | Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-4 |
-| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 31.8 ps worst in the sign-off command's clocks check | slice-closure-2, signoff-top-4 |
+| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 47.2 ps slow, 40.2 typical (worst tree pin; register clock pins 44.1 and 31.6) | slice-closure-2, top-route-13 |
 | Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 30.0 ps | signoff-top-4 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (signoff-slice-3; a new run is needed, see below); top: not signed off: electrical open in shift and capture at SS (42 pins on L2 inputs), every other group passes its items | signoff-slice-3, signoff-top-4, signoff-top-5 |
@@ -48,7 +48,8 @@ signoff-top-4 passes lock, size, structure, design, equivalence, rtl, bench,
 coverage, placement, gatesim, crossings, mutants, grid, LVS by tracing,
 parasitics, corners, DRC, macros, power, exceptions, constrained, sdc, IR drop,
 routing and goals, and every item of slack and clocks; port skew is 30.0 ps
-against 58.8. The top's scan chains shift, and its floorplan targets hold on
+against 58.8. The top's scan chains shift, its clock trees pass the project's
+clock-slew check in every mode and corner, and its floorplan targets hold on
 the final layout.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
@@ -72,8 +73,6 @@ Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
   the `tri3` outputs, whose budget flat timing counts from a slice's internal
   register (hold passes in every mode). It was -124.5 ps of setup and -49.0 ps
   of hold before the top's tree was rebuilt.
-- The own clock-tree check (`make top-clocks`) has not been run on
-  top-route-12 or top-route-13; the sign-off command's clocks check passes.
 - `make signoff` has not been run end to end from a clean checkout.
 - Both levels are larger than the plan's estimates: the design holds about
   350,000 placed cells with the six slices, against 158,000. Both stay within
