@@ -284,8 +284,10 @@ signoff-top-5 is ``signoff run --only electrical,slack,clocks`` on top-route-13
 (commit 6804d45's layout, ``-D layout=build/top_n2/6_final``, three cores).
 Electrical: every func item and every TT and FF item passes; shift and capture
 at SS keep the 42 L2 input pins (worst ``rebuffer1907/A`` 413.7 ps), and
-that item stays open in ``signoff/pending``. Slack: every timing item passes
-(the stale row fails it, as above).
+that item stays open in ``signoff/pending``. Slack: every timing item passes;
+clocks: every item passes, port skew 30.0 ps, worst clock slew 31.8 ps. Both
+groups failed on the stale pending rows, which the run read at its start
+(it ran 1 hour 29 minutes beside other runs).
 
 The project's own checks:
 

@@ -15,7 +15,8 @@ Slice figures are from commit 66e7dfc and the runs named in `runs/`. Top figures
 are from top-route-12 (commit ba7740b) and its whole sign-off run
 signoff-top-4, and from top-route-13 (commit 6804d45, the flow as it stands),
 which differs from top-route-12 only in the routed repair and was judged by
-the sign-off command on electrical, slack and clocks (signoff-top-5). Layout
+the sign-off command on electrical, slack and clocks (signoff-top-5; every
+slack and clocks item passes). Layout
 figures rest on the memories' typical-only timing views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -32,7 +33,7 @@ figures rest on the memories' typical-only timing views and are estimates.
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
 | Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-4 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 47.2 ps slow, 40.2 typical (worst tree pin; register clock pins 44.1 and 31.6) | slice-closure-2, top-route-13 |
-| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 30.0 ps | signoff-top-4 |
+| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 30.0 ps | signoff-top-4, signoff-top-5 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (signoff-slice-3; a new run is needed, see below); top: not signed off: electrical open in shift and capture at SS (42 pins on L2 inputs), every other group passes its items | signoff-slice-3, signoff-top-4, signoff-top-5 |
 
