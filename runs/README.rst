@@ -415,6 +415,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - electrical: 42 L2 input pins in shift and capture at SS
      - 
      - `top_signoff.rst`
+   * - signoff-slice-4
+     - f020d9c
+     - ``bfe_slice``
+     - whole sign-off, SIGNOFF PASS; the top's levels check then passes
+     - +64.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - drc pass, IR 0.80%
+     - 
+     - `slice_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -124,3 +124,25 @@ The draw over all modules caught 26 of 30 (survivors 3, 10, 19 and 22), the
 control draw 17 of 20 (90, 91 and 92). The margin over all modules is one
 mutant. The bench took 50 s in the run, above the 40 s that the command asks
 for, which slows gatesim and the mutants.
+
+Slice sign-off again (signoff-slice-4)
+--------------------------------------
+
+The top's levels check failed in signoff-top-4 because signoff-slice-3's
+report predates commit 4a400f0, which changed ``rtl/bfe_bus_stage.sv``, a file
+in the slice's list that only the top instantiates. The slice's layout is
+unchanged. signoff-slice-4 is ``signoff run signoff/bfe_slice.toml -j 12
+--record`` started at commit f020d9c on that layout (0d1582c, a record
+change, landed while it ran); it took about 24 minutes (a
+first attempt beside the top's partial run was ended by the kernel for memory
+after its bench check and gave no verdict):
+
+.. code-block:: text
+
+   SIGNOFF PASS bfe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup +64.7 ps, hold +9.2 ps; IR 0.804% (VDD), 0.748% (VSS); port skew 32.5 ps;
+   clock slew 36.4 ps (TT); mutants 26 of 30 (all) and 17 of 20 (control), the same survivors
+
+The figures equal signoff-slice-3's, and ``runs/signoff.csv`` kept the same
+slice rows. The top's levels check then passed on its own
+(``signoff run signoff/bfe_top.toml --only levels``, 62 s).

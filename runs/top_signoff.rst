@@ -253,7 +253,8 @@ slack and clocks items all pass; their failures are the pending rows, which
 the run was started with and which are now removed. ``rtl/bfe_bus_stage.sv``
 is in the slice's file list but is instantiated only at the top; it changed in
 commit 4a400f0, seven minutes after signoff-slice-3's report, so the levels
-check asks for a new slice run (signoff-slice-4).
+check asks for a new slice run: signoff-slice-4 passed (``slice_signoff.rst``),
+and the top's levels check then passed on its own.
 
 Worst slack of each mode and corner (ns), from each run's timing tables:
 

@@ -35,13 +35,13 @@ figures rest on the memories' typical-only timing views and are estimates.
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 47.2 ps slow, 40.2 typical (worst tree pin; register clock pins 44.1 and 31.6) | slice-closure-2, top-route-13 |
 | Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 30.0 ps | signoff-top-4, signoff-top-5 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (signoff-slice-3; a new run is needed, see below); top: not signed off: electrical open in shift and capture at SS (42 pins on L2 inputs), every other group passes its items | signoff-slice-3, signoff-top-4, signoff-top-5 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical open in shift and capture at SS (42 pins on L2 inputs), every other group passes its items | signoff-slice-4, signoff-top-4, signoff-top-5 |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 9f27cdc (specification, section RTL freeze).
-Both levels are built from synthesis to GDS by `make`. The routed slice passed
-the whole sign-off run (SIGNOFF PASS, run signoff-slice-3), including mutants,
+Both levels are built from synthesis to GDS by `make`. The routed slice passes
+the whole sign-off run (SIGNOFF PASS, runs signoff-slice-3 and signoff-slice-4), including mutants,
 coverage, gatesim, equivalence, crossings, slack in every mode at both
 corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-12 and
 top-route-13) is routed with no router marker. Its whole sign-off run
@@ -58,10 +58,11 @@ Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 - The top is not signed off. signoff-top-4 ended SIGNOFF FAIL: electrical is
   open; slack and clocks failed only on pending rows that the run was started
   with and that are now removed (every item passes); levels failed because the
-  slice's sign-off report (signoff-slice-3) predates a change of
+  slice's sign-off report (signoff-slice-3) predated a change of
   `rtl/bfe_bus_stage.sv`, a file in the slice's list that only the top
-  instantiates. A new slice run answers the last; see `runs/slice_signoff.rst`
-  for whether it has landed.
+  instantiates. The slice passed again (signoff-slice-4, SIGNOFF PASS) and the
+  top's levels check then passed on its own. A whole top run with the pending
+  rows as they now stand has not been made.
 - Electrical: on top-route-13 every func item and every TT and FF item passes.
   In shift and capture at SS, 42 pins of L2 read-channel inputs are over the
   320 ps limit (worst 413.7 ps): their wires drop straight down on M7 from the
