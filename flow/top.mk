@@ -76,7 +76,7 @@ $(TOP_FLOORPLAN) &: $(TOP_SURVEY) flow/top/floorplan.py flow/top/config.mk $(TOP
 	python3 flow/top/floorplan.py --survey $(TOP_SURVEY) --slice-lef $(TOP_SLICE_LEF) --out $(TOP_BUILD)/floorplan \
 		--margin $(TOP_MARGIN) --channel $(TOP_CHANNEL) --spine $(TOP_SPINE) \
 		--keepout $(TOP_KEEPOUT) --keepout-halo $(TOP_KEEPOUT_HALO) --keepout-x $(TOP_KEEPOUT_X) --keepout-y $(TOP_KEEPOUT_Y) \
-		--m5-strap $(TOP_M5_STRAP) --m6-strap $(TOP_M6_STRAP) --m7-strap $(TOP_M7_STRAP)
+		--m5-strap $(TOP_M5_STRAP) --m6-strap $(TOP_M6_STRAP) --m7-strap $(TOP_M7_STRAP) --l2-spread $(TOP_L2_PIN_SPREAD)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 

@@ -21,6 +21,12 @@ TOP_KEEPOUT_X = 0.40
 TOP_KEEPOUT_Y = 0.50
 TOP_TAP_DISTANCE = 20
 TOP_MACRO_HALO = 1.0
+# M7 tracks from one L2 pin to the next. The L2 wires drop about 162 um over the north slices to
+# the spine. With a pin on every second track, the wires often ran on next tracks, and the
+# sign-off extraction gave an input's wire up to 18 fF to each neighbour, 36 of its 42 fF; the
+# tester's BUFx2 then broke the slew limit at the slow corner. Every fourth track spreads the pins
+# over about 385 um of the north edge (172 to 557 um).
+TOP_L2_PIN_SPREAD = 4
 
 # power grid (width, spacing, pitch, offset in um)
 TOP_M5_STRAP = 0.12 0.072 5.4 0.3
@@ -57,7 +63,11 @@ TOP_CLOCK_SIZING_SLEW = 42
 TOP_CLOCK_MAX_SKEW = 30
 
 # timing repair after the tree
-TOP_SETUP_MARGIN = 10
+# Flat timing counts the port budgets from a register inside a slice, whose clock path is longer
+# and shares less with the top's registers than the top's own reference register does. With a
+# margin of 10 ps, flat timing missed setup on L2 and triangle outputs by up to 21 ps at SS
+# (top-route-12, top-route-14); with 40 ps it met them by 38 ps (top-route-15).
+TOP_SETUP_MARGIN = 40
 TOP_HOLD_MARGIN = 10
 
 # routing and fill

@@ -17,12 +17,12 @@ repair_timing -setup
 
 # Swap SLVT cells back to LVT where their paths keep 100 ps. The repair takes SLVT buffers on
 # the long buses, and SLVT must stay under a quarter of the cells. The margin covers about ten
-# such buffers on one path.
+# such buffers on one path. The L2 input cells that port_cells.tcl holds keep their masters.
 set block [ord::get_db_block]
 set swaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
   set twin [[ord::get_db] findMaster ${stem}L]
   if {$twin eq "NULL"} continue
   set slacks {}

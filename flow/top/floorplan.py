@@ -102,6 +102,7 @@ def main():
     parser.add_argument("--m5-strap", type=float, nargs=4, required=True)
     parser.add_argument("--m6-strap", type=float, nargs=4, required=True)
     parser.add_argument("--m7-strap", type=float, nargs=4, required=True)
+    parser.add_argument("--l2-spread", type=int, default=2, help="M7 tracks from one L2 pin to the next")
     args = parser.parse_args()
 
     survey = json.loads(Path(args.survey).read_text())
@@ -174,10 +175,10 @@ def main():
     candidates = slots("M4", *band, [], 2) + slots("M6", spine_low - 40, spine_high + 40, m6_straps, 2)
     edge(triangles, "east", candidates, (spine_low + spine_high) / 2)
 
-    # L2 ports over the middle of the north row, port 0 to the west
+    # L2 ports centred on the north edge, port 0 to the west, on every l2_spread-th M7 track
     l2 = ordered(ports, [r"l2_0_aw.*", r"l2_0_w.*", r"l2_0_b.*", r"l2_0_ar.*", r"l2_0_r.*",
                          r"l2_1_aw.*", r"l2_1_w.*", r"l2_1_b.*", r"l2_1_ar.*", r"l2_1_r.*"])
-    edge(l2, "north", slots("M7", 0, die_width, m7_straps, 2), die_width / 2)
+    edge(l2, "north", slots("M7", 0, die_width, m7_straps, args.l2_spread), die_width / 2)
 
     # registers and scan through the channel west of slice 4, clocks and resets east of it
     for names, (low, high) in ((ordered(ports, [r"ahb_.*", r"scan_.*"]), channels[0]),

@@ -1,18 +1,22 @@
 # Cells of the L2 inputs
 
-# The L2 pins stand on the north edge over the middle slice, where no row lies. The port repair
-# stands each port's cell at the nearest row, which is a channel mouth up to 120 um aside, and the
-# router then runs the pin's wire along the die edge to it. In the routed top such input wires
-# held up to 47 fF, and the tester's BUFx2 drove them over the slew limit at the slow corner. Each
-# cell on an input's net, and each buffer in line behind it, that stands north of the spine moves
-# to the spine's north edge under its pin, so that the wire drops straight down on M7 over the
-# slice (about 160 um) as the plan has it; at the least pitch the sign-off extraction still reads
-# up to 42 fF on such a wire. The cells go to the top PORT_CELL_ROWS rows in turn, so that they
-# crowd no single row. (A build that also moved the outputs' cells, 2,714 in all, into the top row
-# left 26,741 router markers; the global-route repair's finish had put 12,805 buffers in on that
-# build, and it was not repeated without them.) Outputs keep their places: their own buffers drive
-# the long wires. The input's net is then held, so that no later repair puts a buffer on it, which
-# could only stand in a channel again.
+# The L2 pins stand on the north edge over the north slices and their channels. Over a slice no
+# row lies, and the port repair stands each port's cell at the nearest row, a channel mouth up to
+# 120 um aside; the router then ran the pin's wire along the die edge to it (up to 47 fF), and the
+# tester's BUFx2 drove such wires over the slew limit at the slow corner.
+#
+# Each input's own load therefore goes to the highest free place under its pin, in the spine's
+# top rows under a slice or the top rows of a channel, with its input pin on the pin's M7 track,
+# and is fixed there and held, so that the wire drops straight down without a jog. The loads go
+# to the top PORT_CELL_ROWS rows in turn, so that they crowd no single row. Left to the legalizer
+# (top-route-14), these cells stood up to 2 um aside, since the rows within the slices' halo are
+# cut, and 80 of 536 read-channel wires then ran for most of their length on a track next to a
+# neighbour's, with up to 17 fF between two of them. Each buffer in line behind the load that
+# stands north of it moves to the same row under the pin. Outputs keep their places: their own
+# buffers drive the long wires. (A build that also moved the outputs' cells into the top row left
+# 26,741 router markers; the global-route repair's finish had put 12,805 buffers in on that build,
+# and it was not repeated without them.) The input's net is then held, so that no later repair
+# puts a buffer on it, which could only stand in a channel again.
 set block [ord::get_db_block]
 set north_slices {}
 set die_top [[$block getDieArea] yMax]
@@ -29,16 +33,60 @@ if {![llength $north_slices]} {
   error "port cells: no slice in the north row"
 }
 set spine_edge [tcl::mathfunc::min {*}[lmap slice $north_slices {lindex $slice 2}]]
-set row_y ""
+
+# the rows of the spine's top 20 um and of the channels, highest first, and the fixed cells in them
+set ::spine_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $spine_edge && ($row_y eq "" || [$box yMin] > $row_y)} {
-    set row_y [$box yMin]
-    set row_height [expr {[$box yMax] - [$box yMin]}]
+  if {[$box yMin] >= $spine_edge - 20000} {
+    lappend ::spine_rows [list [$box yMin] [$box xMin] [$box xMax] $row]
   }
 }
-if {$row_y eq ""} {
+set ::spine_rows [lsort -integer -decreasing -index 0 $::spine_rows]
+if {![llength $::spine_rows]} {
   error "port cells: no row under the north slices"
+}
+set ::taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box yMin] >= $spine_edge - 20000} {
+    lappend ::taken [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+
+# The highest free place for a cell of a width at x, in the PORT_CELL_ROWS rows that reach x,
+# taken in turn from the first'th: the row and the x on its site grid, or nothing.
+proc port_place {x width first} {
+  set rows {}
+  foreach entry $::spine_rows {
+    lassign $entry y x_low x_high row
+    if {$x >= $x_low && $x + $width <= $x_high} {
+      lappend rows $row
+      if {[llength $rows] == $::env(PORT_CELL_ROWS)} {
+        break
+      }
+    }
+  }
+  set count [llength $rows]
+  for {set turn 0} {$turn < $count} {incr turn} {
+    set row [lindex $rows [expr {($first + $turn) % $count}]]
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set left [expr {$row_x + round(double($x - $row_x) / $site) * $site}]
+    set free 1
+    foreach box $::taken {
+      lassign $box x_low y x_high
+      if {$y == $row_y && $left < $x_high && $left + $width > $x_low} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend ::taken [list $left $row_y [expr {$left + $width}]]
+      return [list $row $left]
+    }
+  }
+  return {}
 }
 
 # the cells on a net other than the one it was reached from
@@ -54,36 +102,57 @@ proc port_chain_next {net from} {
 
 set moved 0
 set held 0
+set fixed 0
 foreach bterm [$block getBTerms] {
   if {![string match l2_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set over 0
-  foreach slice $north_slices {
-    if {$pin_x > [lindex $slice 0] && $pin_x < [lindex $slice 1]} {
-      set over 1
-    }
-  }
-  if {!$found || !$over} {
+  if {!$found} {
     continue
   }
 
-  # walk from the port through single buffers and inverters while they stand north of the spine
+  # The port's own load goes to a free place in the spine's top rows, with its input pin under
+  # the pin's track, and is fixed there, so that the wire needs no jog on M7.
   set net [$bterm getNet]
+  set cells [port_chain_next $net ""]
+  set y_to ""
+  if {[llength $cells] == 1} {
+    set inst [lindex $cells 0]
+    set master [$inst getMaster]
+    set input [[lindex [$net getITerms] 0] getMTerm]
+    set input_box [$input getBBox]
+    set centre [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+    set place [port_place [expr {$pin_x - $centre}] [$master getWidth] $held]
+    if {[llength $place]} {
+      lassign $place row left
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      set_dont_touch [get_cells [$inst getName]]
+      set y_to [lindex [$row getOrigin] 1]
+      incr fixed
+    }
+  }
+
+  # walk on through single buffers and inverters while they stand north of the spine
+  if {$y_to eq ""} {
+    set y_to [lindex [lindex $::spine_rows [expr {$held % $::env(PORT_CELL_ROWS)}]] 0]
+  }
   set from ""
-  set y_to [expr {$row_y - ($held % $::env(PORT_CELL_ROWS)) * $row_height}]
   while {$net ne "NULL"} {
     set cells [port_chain_next $net $from]
     set next "NULL"
     foreach inst $cells {
       lassign [$inst getLocation] x y
-      if {$y < $row_y} {
+      if {$y < $y_to && ![$inst isFixed]} {
         continue
       }
-      set width [[$inst getMaster] getWidth]
-      $inst setLocation [expr {$pin_x - $width / 2}] $y_to
-      incr moved
+      if {![$inst isFixed]} {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$pin_x - $width / 2}] $y_to
+        incr moved
+      }
       if {[llength $cells] == 1 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         set out [$inst findITerm Y]
         if {$out ne "NULL"} {
@@ -97,5 +166,5 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
   incr held
 }
-puts [format "port cells: %d cells moved under %d L2 inputs, into %d rows from %.2f um" \
-  $moved $held $::env(PORT_CELL_ROWS) [expr {$row_y / 1000.0}]]
+puts [format "port cells: %d of %d L2 inputs' loads fixed with their inputs under the pins, %d cells moved" \
+  $fixed $held $moved]
