@@ -426,6 +426,61 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc pass, IR 0.80%
      - 
      - `slice_signoff.rst`
+   * - top-route-14
+     - working copy before 925064f
+     - ``bfe_top``
+     - L2 pins on every fourth track, GDS
+     - +21.8
+     - 0
+     - +11.7 (FF)
+     - none
+     - 0 router markers
+     - 233,350 um2 of cells, 71%
+     - `top_route.rst`
+   * - top-route-15
+     - working copy before 925064f
+     - ``bfe_top``
+     - top-route-14 with a 40 ps setup margin, GDS
+     - +44.1
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0 router markers
+     - 
+     - `top_route.rst`
+   * - top-route-16
+     - working copy before 925064f
+     - ``bfe_top``
+     - L2 input loads fixed under pins over slices, GDS
+     - +40.3
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0 router markers
+     - 
+     - `top_route.rst`
+   * - top-route-17
+     - 925064f
+     - ``bfe_top``
+     - L2 input loads fixed under every pin, GDS
+     - +40.4
+     - 0
+     - +10.5 (FF)
+     - none
+     - 0 router markers
+     - 233,356 um2 of cells, 71%; SLVT 13.7%
+     - `top_route.rst`
+   * - signoff-top-6
+     - working copy before 925064f
+     - ``bfe_top``
+     - electrical on top-route-14
+     - 
+     - 
+     - 
+     - 
+     - every item passes; worst 302.8 ps (capture and shift, SS); fails only on the pending row
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -367,3 +367,75 @@ tree stage's DEF has the same checksum).
    round 2            slew repair of 11 nets; 0 markers
    5_3_eco_2, 6_final slow, setup 13.2 (TNS 0.0), hold 41.1; fast, setup 202.8, hold 12.0
    slew over 320 ps   none in the flow's report, nor with scan_en and scan_mode set free
+
+L2 pin spacing and fixed L2 input cells (top-route-14 to top-route-17)
+----------------------------------------------------------------------
+
+signoff-top-5 had left 42 L2 read-channel inputs over the 320 ps slew limit in
+shift and capture at SS. The sign-off extraction of signoff-top-4 shows why:
+``l2_1_rdata[206]`` holds 42.2 fF, of which 4.3 fF to ground and 17.6 and
+18.6 fF to ``l2_1_rdata[204]`` and ``l2_1_rdata[205]``, which ran on the next
+M7 tracks for most of the 162 um drop over ``u_slice1``. Each build below ran
+from the floorplan to GDS in 8 to 12 minutes at four threads. Wire
+capacitances are the flow's own extraction of the 536 read-channel inputs
+(``l2_[01]_r*``), which read ``l2_1_rdata[206]`` at 39.6 fF in top-route-13
+against the sign-off extraction's 42.2.
+
+.. code-block:: text
+
+   build            L2 input wires (fF)        wires off    flow slack at SS / FF (ps)   router
+                    worst   median   95%       their track  setup    hold SS  hold FF    markers
+   top-route-13     39.6    24.6     33.1      -            +13.2    +41.1    +12.0      0
+   top-route-14     30.2    16.3     27.2      80           +21.8    +35.5    +11.7      0
+   top-route-15     32.4    17.5     24.1      -            +44.1    +33.9    +11.3      0
+   top-route-16     32.7    16.2     19.0      27           +40.3    +35.9    +11.9      0
+   top-route-17     29.4    16.1     19.5      22           +40.4    +32.7    +10.5      0
+
+- top-route-14 puts the L2 pins on every fourth M7 track instead of every
+  second (``TOP_L2_PIN_SPREAD``), from 172 to 557 um along the north edge.
+  It was built from a working copy with this change alone. signoff-top-6
+  (electrical alone on this layout) passed every item: the worst pin was
+  ``rebuffer1929/A`` at 302.8 ps in shift and capture at SS, the input of
+  ``l2_1_rid[2]``, whose wire ran 140 um on the track next to
+  ``l2_1_rid[3]`` (17.4 fF between them). Flat timing on the flow's
+  parasitics missed func SS setup by 14.4 ps (``l2_1_wdata[102]``, output).
+  80 of the 536 wires ran most of their length off their pin's track: the
+  legalizer had moved their cells up to 2 um aside, since the rows within
+  the slices' 1 um halo are cut, and the router then made the jog high up.
+- top-route-15 is top-route-14 with a setup margin of 40 ps in the repairs
+  after the tree. Flat timing on its parasitics met func SS by +38.1 ps, but
+  one input wire held 32.4 fF.
+- top-route-16 fixes each input's load in the highest free row under its
+  pin, with its input pin on the pin's track, and keeps the 40 ps margin. The
+  wires over the slices became straight, but ``l2_1_rdata[7]``, whose pin
+  stands over the channel east of ``u_slice1``, kept its cell 120 um down the
+  channel (32.7 fF; 328 ps in the project's own check of capture at SS on the
+  flow's parasitics).
+- top-route-17 (commit 925064f) places the loads of pins over the channels
+  too, at the channel's top rows: 563 of the 564 L2 inputs' loads stand fixed
+  under their pins. The same check of capture at SS on the flow's parasitics
+  reads at most 271.3 ps on any pin, and no L2 input among the worst. Flat
+  timing on the flow's parasitics: func SS setup +9.8 ps, hold +21.9; func
+  FF setup +188.8, hold +9.2. The SLVT share rose from 6.7% to 13.7% of the
+  cells with the larger margin (target at most 25%); the floorplan targets
+  hold on the final layout (``make top-check TOP_CHECK_STAGE=6_final``, 0
+  failures).
+
+Two trials were not kept:
+
+- M7 routing obstructions on every free track between two neighbouring L2
+  pins over the north slices, so that each wire keeps its own track there.
+  The outputs, whose cells stand at the channel mouths, need those tracks to
+  step across; global routing left an overflow of 1,736, routed setup fell to
+  -169.7 ps (a ``u_slice2`` write-data path), and read-channel wires reached
+  57.5 fF on detours to the channels. The build was stopped in its routed
+  repair.
+- Twice the least spacing on M6 and M7 for the input nets (a non-default
+  rule) with the pins on every fourth track: the router detoured the ruled
+  nets, worst 55.8 fF, mean 27.2.
+
+top-route-17 was copied to ``build/top`` for the whole sign-off run
+signoff-top-7. Two comments (the pin spacing in ``flow/top/config.mk`` and the
+header of ``flow/top/port_cells.tcl``) were edited after the build, and the
+build's stages were then marked up to date with ``make -t``; the commit's
+scripts differ from the build's only in those comments.

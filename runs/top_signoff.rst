@@ -313,3 +313,36 @@ signoff-top-3. What is left runs from ``g_tri_stage[3].u_stage.read_pointer``
 from ``u_slice1/u_read_cache.u_miss_tracker.g_entry[28].way[1]``, the register
 nearest the mean arrival once the slices' registers count. The
 hierarchical run counts it from a top register and passes these outputs.
+
+L2 input slew on the spread pins (signoff-top-6)
+------------------------------------------------
+
+signoff-top-6 ran electrical alone on top-route-14 (L2 pins on every fourth
+M7 track; ``-D layout=`` on that build, 42 minutes at eight jobs). Every item
+passed, among them slew in shift and capture at SS: the worst pin was
+``rebuffer1929/A`` at 302.8 ps against 320 (the load of ``l2_1_rid[2]``, 30.2
+fF in the flow's extraction). The group failed only on the pending row
+``bfe_top:electrical``, which the run had read at its start. The row was
+removed before the whole run on top-route-17 (signoff-top-7).
+
+The project's own checks on top-route-17 (run while signoff-top-7 ran):
+
+.. code-block:: text
+
+   make flat-timing (signoff-top-7's parasitics, signoff-slice-4's slice)
+                            func SS setup +1.0 ps, hold +21.9 ps; func FF setup +196.3, hold +9.2;
+                            shift and capture SS setup +393.1, hold +21.9; FF setup +789.3,
+                            hold +9.2: pass
+   make top-clocks (flow's extraction)
+                            pass: gpu_clk register insertion 631.4-687.6 ps at slow, slices' clock
+                            pins 397.1-405.4 ps, worst tree pin slew 43.7 ps (slow) and 36.2 ps
+                            (typical); fabric_clk 295.0-303.5 ps, worst 34.8 ps (slow)
+   make scan-top (top-route-17 netlists, named on the command line)
+                            PASS, 16 chains (6,782 bits compared on the longest); slice PASS, 8 chains
+   make top-check TOP_CHECK_STAGE=6_final
+                            0 failures; SLVT 11,497 of 83,958 cells, 13.7%
+
+Flat timing's closest path is still ``g_tri_stage[3].u_stage.read_pointer`` to
+``tri3_data[102]``, now +1.0 ps, with the budget counted from a slice
+register as before; the 40 ps setup margin of the top's repairs took it from
+-21.1 ps.
