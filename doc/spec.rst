@@ -447,7 +447,8 @@ in the spine and the channels.
 
 Top logic follows the data. The lane intake and the scheduler sit at the west
 end of the spine next to the vertex pins. The arbiter sits at the middle under
-the L2 pins and drives them over the middle of the north row on M7. The
+the L2 pins and drives them over the north row on M7, whose pins stand on
+every fourth track from 172 to 557 um. The
 triangle buses run east to the pins on the east edge. The AHB-Lite slave and
 its synchronizers sit near the middle of the spine and reach the south pins
 through a channel of the south row.

@@ -481,6 +481,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - every item passes; worst 302.8 ps (capture and shift, SS); fails only on the pending row
      - 
      - `top_signoff.rst`
+   * - signoff-top-7
+     - d3994b7
+     - ``bfe_top``
+     - whole sign-off of top-route-17, SIGNOFF FAIL on record alone
+     - +58.0 (func SS, sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - drc, lvs, electrical pass; IR 0.83%; record: cell area and setup slack moved from signoff-top-4's figures
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -325,6 +325,44 @@ fF in the flow's extraction). The group failed only on the pending row
 ``bfe_top:electrical``, which the run had read at its start. The row was
 removed before the whole run on top-route-17 (signoff-top-7).
 
+Whole sign-off of top-route-17 (signoff-top-7)
+----------------------------------------------
+
+signoff-top-7 is the whole sign-off run on top-route-17 (commit 925064f's
+flow, copied to ``build/top``; run from commit d3994b7 with ``signoff run
+signoff/bfe_top.toml -j 12``, without ``--record``). It ended after 3 hours 17
+minutes:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, placement,
+        mutants, crossings (15/15), lvs, parasitics, electrical (19/19), slack (57/57),
+        corners, grid, drc, macros, exceptions, clocks (24/24), constrained, sdc, power,
+        ir, routing (6/6), levels, goals
+   FAIL record       15 of 17 items passed
+        fail cell_area_um2: 11801, recorded as 11366 (within 227)
+        fail setup_slack_ns: 0.057951, recorded as 0.017662 (within 0.0235)
+   SIGNOFF FAIL bfe_top (not signed off): 29 passed; failed: record
+
+Electrical: the worst slew is 298.2 ps at ``rebuffer881/A`` (the load of
+``l2_0_rdata[15]``) in shift and capture at SS, against 413.7 ps in
+signoff-top-5; in func at SS 282.2 ps, at TT and FF 254.5 ps. The sign-off
+extraction reads the 536 read-channel input wires at most 30.8 fF (median
+16.0), against 42.2 fF on top-route-12. Slack: func SS setup +58.0 ps (output
+``tri3_data[102]``), +66.8 ps register to register; hold +10.3 ps at func FF.
+Clocks: port skew of gpu_clk 28.2 ps against 58.8 (mean arrival 617.5 ps at
+SS), worst clock slew 33.2 ps at TT. IR drop 0.834% on VDD and 0.826% on VSS.
+The record check compares the run's main figures with ``runs/signoff.csv``,
+which signoff-top-4 wrote on top-route-12; the 40 ps margin moved the cell area
+by 3.8% and the setup slack by 40 ps. A ``--record`` run to renew them was not
+made (the row stands in ``signoff/pending``).
+
+Six minutes into the run, while the project's ``make top-clocks`` ran beside
+it (three timing sessions, 8.6 GB), the kernel ended one of the run's
+mutant-proof processes for lack of memory (``yosys``, 13.8 GB). The project's
+check was stopped and run again later; the run's mutants group passed (2 of 2
+items, 2,989 s).
+
 The project's own checks on top-route-17 (run while signoff-top-7 ran):
 
 .. code-block:: text

@@ -12,30 +12,27 @@ of the hardened partition `bfe_slice`.
 ## Targets and results
 
 Slice figures are from commit 66e7dfc and the runs named in `runs/`. Top figures
-are from top-route-12 (commit ba7740b) and its whole sign-off run
-signoff-top-4, and from top-route-13 (commit 6804d45, the flow as it stands),
-which differs from top-route-12 only in the routed repair and was judged by
-the sign-off command on electrical, slack and clocks (signoff-top-5; every
-slack and clocks item passes). Layout
-figures rest on the memories' typical-only timing views and are estimates.
+are from top-route-17 (commit 925064f, the flow as it stands) and its whole
+sign-off run signoff-top-7. Layout figures rest on the memories' typical-only
+timing views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup +18.8 ps (func SS), hold +11.3 ps (FF), every mode and corner, in the sign-off command's timing | signoff-slice-3, signoff-top-5 |
+| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +64.7 ps, hold +9.2 ps in the sign-off command's timing, every mode at SS and FF. Top: setup +58.0 ps (func SS), hold +10.3 ps (FF), every mode and corner, in the sign-off command's timing | signoff-slice-3, signoff-top-7 |
 | Hit latency | at most 9 cycles | 8 cycles (one in the top's east-edge stage) | bench |
 | Triangles a cycle, strip-heavy workload, lowest slice | at least 0.8 | 0.813 sustained | bench, signoff-top-4 |
-| SLVT share of cells | at most 25% | slice 3.2%, top 6.7% (final layouts) | slice-closure-2, top-route-12 |
+| SLVT share of cells | at most 25% | slice 3.2%, top 13.7% (final layouts) | slice-closure-2, top-route-17 |
 | Slice outline and utilization | about 3:2, 50% at RTL freeze | 234.52 x 157.14 um (1.49); 50.0% planned, 51.7% placed, 53.1% routed | slice-closure-2 |
 | Slice routing layers | M1 to M5 | M1 to M5 | signoff-slice-3 |
-| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-route-12 |
+| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-route-17 |
 | Channels between slices | at most 12 um | 10.42 um | top-route-7 |
 | Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
-| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north, 124 south | top-route-7 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-4 |
-| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 47.2 ps slow, 40.2 typical (worst tree pin; register clock pins 44.1 and 31.6) | slice-closure-2, top-route-13 |
-| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 30.0 ps | signoff-top-4, signoff-top-5 |
+| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north (L2 on every fourth M7 track, 172 to 557 um), 124 south | top-route-17 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-7 |
+| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 43.7 ps slow, 36.2 typical (worst tree pin; register clock pins 43.7 and 32.4) | slice-closure-2, top-route-17 |
+| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 28.2 ps | signoff-top-7 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off: electrical open in shift and capture at SS (42 pins on L2 inputs), every other group passes its items | signoff-slice-4, signoff-top-4, signoff-top-5 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the record check alone (the figures moved from the recorded run: cell area +3.8%, setup slack +40 ps); every other group passes, electrical among them | signoff-slice-4, signoff-top-7 |
 
 ## What is closed and what is open
 
@@ -43,38 +40,28 @@ RTL freeze is declared at commit 9f27cdc (specification, section RTL freeze).
 Both levels are built from synthesis to GDS by `make`. The routed slice passes
 the whole sign-off run (SIGNOFF PASS, runs signoff-slice-3 and signoff-slice-4), including mutants,
 coverage, gatesim, equivalence, crossings, slack in every mode at both
-corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-12 and
-top-route-13) is routed with no router marker. Its whole sign-off run
-signoff-top-4 passes lock, size, structure, design, equivalence, rtl, bench,
-coverage, placement, gatesim, crossings, mutants, grid, LVS by tracing,
-parasitics, corners, DRC, macros, power, exceptions, constrained, sdc, IR drop,
-routing and goals, and every item of slack and clocks; port skew is 30.0 ps
-against 58.8. The top's scan chains shift, its clock trees pass the project's
-clock-slew check in every mode and corner, and its floorplan targets hold on
-the final layout.
+corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-17) is
+routed with no router marker. Its whole sign-off run signoff-top-7 passes
+every group but one: lock, size, structure, design, equivalence, rtl, bench,
+coverage, gatesim, placement, mutants, crossings, LVS by tracing, parasitics,
+electrical (worst slew 298.2 ps against 320, on an L2 input in the test modes
+at SS), slack (setup +58.0 ps at func SS, hold +10.3 ps at FF), corners, grid,
+DRC, macros, exceptions, clocks (port skew 28.2 ps against 58.8), constrained,
+sdc, power, IR drop (0.83% a rail), routing, levels and goals. The project's
+own checks pass on the final layouts: flat timing across the hierarchy in
+every mode and corner (func SS setup +1.0 ps), the top's and slice's clock-tree
+slew, scan shift through all 16 top and 8 slice chains, and the floorplan
+targets.
 
 Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
 
-- The top is not signed off. signoff-top-4 ended SIGNOFF FAIL: electrical is
-  open; slack and clocks failed only on pending rows that the run was started
-  with and that are now removed (every item passes); levels failed because the
-  slice's sign-off report (signoff-slice-3) predated a change of
-  `rtl/bfe_bus_stage.sv`, a file in the slice's list that only the top
-  instantiates. The slice passed again (signoff-slice-4, SIGNOFF PASS) and the
-  top's levels check then passed on its own. A whole top run with the pending
-  rows as they now stand has not been made.
-- Electrical: on top-route-13 every func item and every TT and FF item passes.
-  In shift and capture at SS, 42 pins of L2 read-channel inputs are over the
-  320 ps limit (worst 413.7 ps): their wires drop straight down on M7 from the
-  pins over u_slice1, but at the least pitch they carry up to 42 fF, and the
-  test modes drive the ports with the tester's BUFx2. A spacing rule on these
-  wires was tried and failed at the dense pins (`runs/top_route.rst`); wider
-  pin pitch or a stronger test-mode driver with its own reason are the options
-  left.
-- Flat timing across the hierarchy fails only in func at SS: setup -21.1 ps on
-  the `tri3` outputs, whose budget flat timing counts from a slice's internal
-  register (hold passes in every mode). It was -124.5 ps of setup and -49.0 ps
-  of hold before the top's tree was rebuilt.
+- The top is not signed off. signoff-top-7 ended SIGNOFF FAIL on its record
+  check alone: the 40 ps setup margin of the top's repairs moved the cell area
+  (11,801 against 11,366 um2) and the worst setup slack (+58.0 against +17.7
+  ps) outside 2% of the figures that signoff-top-4 recorded in
+  `runs/signoff.csv`. A run with `--record` to renew them has not been made.
+- Flat timing passes by 1.0 ps at func SS (`tri3` outputs, whose budget it
+  counts from a slice register); it rests on the top's 40 ps repair margin.
 - `make signoff` has not been run end to end from a clean checkout.
 - Both levels are larger than the plan's estimates: the design holds about
   350,000 placed cells with the six slices, against 158,000. Both stay within
@@ -96,7 +83,7 @@ platform is read from `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: slice synthesis and placement with its gates, equivalence, the floorplan targets, early sign-off of both levels, and bench, coverage and mutants at both levels. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. More than four hours: the top's whole sign-off run took 2 hours 48 minutes (signoff-top-4), the slice's about 46 minutes. |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. More than four hours: the top's whole sign-off run took 3 hours 17 minutes (signoff-top-7), the slice's about 46 minutes. |
 | `make slice` | Slice to GDS, views, pictures and its clock check (`flow/slice/README.rst`). |
 | `make top-gds` | Top to GDS against the slice's views (`flow/top/README.rst`). |
 | `make model` | The two protocol models (needs the `rumur` package); not part of CI. |
