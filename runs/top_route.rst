@@ -435,7 +435,7 @@ Two trials were not kept:
   nets, worst 55.8 fF, mean 27.2.
 
 top-route-17 was copied to ``build/top`` for the whole sign-off run
-signoff-top-7. Two comments (the pin spacing in ``flow/top/config.mk`` and the
-header of ``flow/top/port_cells.tcl``) were edited after the build, and the
-build's stages were then marked up to date with ``make -t``; the commit's
-scripts differ from the build's only in those comments.
+signoff-top-7. Comments in ``flow/top/config.mk`` and
+``flow/top/port_cells.tcl`` were edited after the build, and the build's
+stages were then marked up to date with ``make -t``; the scripts of the
+commits since then differ from the build's only in comments.

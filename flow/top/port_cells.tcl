@@ -112,8 +112,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # The port's own load goes to a free place in the spine's top rows, with its input pin under
-  # the pin's track, and is fixed there, so that the wire needs no jog on M7.
+  # The port's own load goes to a free place in the top rows under the pin (the spine's under a
+  # slice, the channel's under a channel), with its input pin under the pin's track, and is fixed
+  # there, so that the wire needs no jog on M7.
   set net [$bterm getNet]
   set cells [port_chain_next $net ""]
   set y_to ""
@@ -135,7 +136,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  # walk on through single buffers and inverters while they stand north of the spine
+  # walk on through single buffers and inverters while they stand at or above the load's row
   if {$y_to eq ""} {
     set y_to [lindex [lindex $::spine_rows [expr {$held % $::env(PORT_CELL_ROWS)}]] 0]
   }
