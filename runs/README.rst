@@ -492,6 +492,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc, lvs, electrical pass; IR 0.83%; record: cell area and setup slack moved from signoff-top-4's figures
      - 
      - `top_signoff.rst`
+   * - signoff-top-8
+     - f9cbf33
+     - ``bfe_top``
+     - placement and slack on top-route-17 with ``--record``: runs/signoff.csv renewed
+     - +58.0 (func SS, sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - record failed only on the pending row read at its start
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -354,8 +354,13 @@ Clocks: port skew of gpu_clk 28.2 ps against 58.8 (mean arrival 617.5 ps at
 SS), worst clock slew 33.2 ps at TT. IR drop 0.834% on VDD and 0.826% on VSS.
 The record check compares the run's main figures with ``runs/signoff.csv``,
 which signoff-top-4 wrote on top-route-12; the 40 ps margin moved the cell area
-by 3.8% and the setup slack by 40 ps. A ``--record`` run to renew them was not
-made (the row stands in ``signoff/pending``).
+by 3.8% and the setup slack by 40 ps. signoff-top-8 (``--only
+placement,slack --record -j 12 --out build/signoff_q/record7`` on the same
+layout, 43 minutes) passed placement and wrote six figures to
+``runs/signoff.csv`` (cell area 11,801 um2, setup slack +57.951 ps, hold
++10.275 ps, die, core, period); its own record check failed only on the
+pending row ``bfe_top:record``, which it had read at its start and which is
+now removed. No whole top run has been made since.
 
 Six minutes into the run, while the project's ``make top-clocks`` ran beside
 it (three timing sessions, 8.6 GB), the kernel ended one of the run's

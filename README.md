@@ -59,7 +59,9 @@ Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
   check alone: the 40 ps setup margin of the top's repairs moved the cell area
   (11,801 against 11,366 um2) and the worst setup slack (+58.0 against +17.7
   ps) outside 2% of the figures that signoff-top-4 recorded in
-  `runs/signoff.csv`. A run with `--record` to renew them has not been made.
+  `runs/signoff.csv`. signoff-top-8 (placement and slack alone, with
+  `--record`, on the same layout) renewed them; a whole top run after it has
+  not been made.
 - Flat timing passes by 1.0 ps at func SS (`tri3` outputs, whose budget it
   counts from a slice register); it rests on the top's 40 ps repair margin.
 - `make signoff` has not been run end to end from a clean checkout.
