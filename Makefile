@@ -46,11 +46,15 @@ signoff:
 	$(MAKE) slice top-gds THREADS=$(THREADS)
 	$(MAKE) -k signoff-slice signoff-top signoff-own
 
+# Eight jobs: with twelve, the top's run ran out of memory on a 47 GB machine while its mutant
+# proofs ran, and the kernel ended the sign-off command itself (signoff-top-9).
+SIGNOFF_WHOLE_JOBS ?= 8
+
 signoff-slice:
-	signoff run signoff/bfe_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bfe_slice.toml -j $(SIGNOFF_WHOLE_JOBS)
 
 signoff-top:
-	signoff run signoff/bfe_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bfe_top.toml -j $(SIGNOFF_WHOLE_JOBS)
 
 signoff-own:
 	$(MAKE) -k slice-clocks top-clocks flat-timing scan-shift fourstate \
