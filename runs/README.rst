@@ -503,6 +503,39 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - record failed only on the pending row read at its start
      - 
      - `top_signoff.rst`
+   * - signoff-top-9
+     - c7dae48
+     - ``bfe_top``
+     - whole sign-off of top-route-17 with 12 jobs; ended by the kernel for lack of memory 6.5 minutes in, no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_signoff.rst`
+   * - signoff-top-10
+     - c7dae48
+     - ``bfe_top``
+     - whole sign-off of top-route-17 with 8 jobs: SIGNOFF PASS
+     - +58.0 (func SS, sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - drc (672 of 3,358 windows), lvs, electrical pass; IR 0.83%
+     - 11,801 um2 of cells
+     - `top_signoff.rst`
+   * - clean-rebuild-1
+     - c7dae48
+     - both
+     - ``make slice top-gds`` on a clean clone, 17 minutes; every input of signoff-slice-4 and signoff-top-10 equal, GDS apart from time stamps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

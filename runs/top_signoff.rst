@@ -389,3 +389,77 @@ Flat timing's closest path is still ``g_tri_stage[3].u_stage.read_pointer`` to
 ``tri3_data[102]``, now +1.0 ps, with the budget counted from a slice
 register as before; the 40 ps setup margin of the top's repairs took it from
 -21.1 ps.
+
+Whole sign-off after the record renewal (signoff-top-9, signoff-top-10)
+-----------------------------------------------------------------------
+
+Both runs are ``signoff run signoff/bfe_top.toml`` on top-route-17, from commit
+c7dae48 with an empty ``signoff/pending``, without ``--record``, each with its
+own ``--out`` and nothing else running on the machine.
+
+signoff-top-9 (``-j 12``) stopped six and a half minutes in: the kernel ended
+the sign-off command's own process for lack of memory (14.1 GB resident) while
+the mutant proofs ran beside it. Its last line was gatesim (pass); it gave no
+verdict.
+
+signoff-top-10 (``-j 8``) ran for 2 hours 30 minutes and passed:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants,
+        grid, placement, macros, crossings (15/15), parasitics, electrical (19/19),
+        slack (57/57), corners, lvs, exceptions, clocks (24/24), constrained, sdc,
+        power, drc, ir, routing (6/6), levels, goals, record (17/17)
+   N/A  frozen, rebuilt, antenna, faults
+   figures: cell_area_um2=11801 setup_slack_ns=0.057951 hold_slack_ns=0.010275
+            power_mw=454.18 wire_length_um=2.3996e+06
+   SIGNOFF PASS bfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal signoff-top-7's: setup +58.0 ps at func SS, hold +10.3 ps at
+func FF, port skew of gpu_clk 28.2 ps, worst clock slew 33.2 ps, IR drop 0.834%,
+worst slew 298.2 ps (``rebuffer881/A``, shift at SS) against 320, 0 router
+violations, and the DRC deck on 672 of the die's 3,358 windows. The bench took
+31.6 s in the simulator (``rtl_simulation_s``).
+
+Memory: a log of available memory every 10 s showed two mutant-proof
+``yosys`` processes of up to 22.5 and 15.8 GB at 7 to 8 minutes in, with
+nothing left available. The kernel ended three such processes (14:18 and
+14:29 in this run, and one left over from signoff-top-9). The mutants group
+passed with the notes "survivors were not tried for equivalence" and "not
+tried for differences that no output uses", each naming a ``yosys`` exit of
+-9: the survivors stay counted as survivors (90% of mutants caught, 95% of
+control mutants). After the mutants group, at least 18 GB stayed available.
+
+Rebuild from a clean checkout (clean-rebuild-1)
+-----------------------------------------------
+
+``make slice top-gds THREADS=4`` ran on a fresh clone of commit c7dae48, with
+an empty home folder and a build folder of its own, while signoff-top-10 ran.
+It took 17 minutes for both levels, synthesis to GDS and the slice's views.
+``flow/common/same_inputs.py`` then compared it with what the sign-off runs
+judged:
+
+.. code-block:: text
+
+   same_inputs.py report (signoff-top-10's report.json) (clean clone)
+                            42 of 44 inputs equal; different: build/slice/6_final.gds,
+                            build/top/6_final.gds
+   same_inputs.py report (signoff-slice-4's report.json) (clean clone)
+                            38 of 39 inputs equal; different: build/slice/6_final.gds
+   same_inputs.py gds (each level's 6_final.gds, clean clone against the judged one)
+                            same apart from time stamps (12,910,059 records in the
+                            slice, 50,457,003 in the top)
+
+The synthesized netlists, DEFs, routed netlists, parasitics, LEF abstract and
+the three Liberty views of the slice were byte for byte equal (sha256); the
+GDS files differ only in the BGNLIB and BGNSTR time stamps. The script was
+seen to fail on a copy of the slice's GDS with one coordinate bit changed
+(first difference at record 9), on a copy cut three bytes short, and on a
+report whose inputs were missing from the folder named.
+
+So signoff-slice-4 and signoff-top-10 judged exactly what ``make`` builds from
+commit c7dae48. ``make signoff`` itself was not run as one command: its steps
+ran separately (this rebuild; the sign-off command on the slice in
+signoff-slice-4, with ``-j 12``, and on the top in signoff-top-10, with ``-j
+8``, which the target now gives both levels after signoff-top-9; the project's
+own checks on top-route-17 as listed above for signoff-top-7).

@@ -13,8 +13,11 @@ of the hardened partition `bfe_slice`.
 
 Slice figures are from commit 66e7dfc and the runs named in `runs/`. Top figures
 are from top-route-17 (commit 925064f, the flow as it stands) and its whole
-sign-off run signoff-top-7. Layout figures rest on the memories' typical-only
-timing views and are estimates.
+sign-off runs signoff-top-7 and signoff-top-10 (commit c7dae48), which gave the
+same figures. A rebuild of both levels from a clean checkout of commit c7dae48
+(clean-rebuild-1) gave the same files as those that the sign-off runs judged.
+Layout figures rest on the memories' typical-only timing views and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,11 +31,11 @@ timing views and are estimates.
 | Channels between slices | at most 12 um | 10.42 um | top-route-7 |
 | Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-route-7 |
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north (L2 on every fourth M7 track, 172 to 557 um), 124 south | top-route-17 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-7 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80% VDD, 0.75% VSS; top 0.83% VDD, 0.83% VSS | signoff-slice-3, signoff-top-7, signoff-top-10 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 43.7 ps slow, 36.2 typical (worst tree pin; register clock pins 43.7 and 32.4) | slice-closure-2, top-route-17 |
-| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 28.2 ps | signoff-top-7 |
+| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 28.2 ps | signoff-top-7, signoff-top-10 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the record check alone (the figures moved from the recorded run: cell area +3.8%, setup slack +40 ps); every other group passes, electrical among them | signoff-slice-4, signoff-top-7 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS (30 groups pass, record among them) | signoff-slice-4, signoff-top-10 |
 
 ## What is closed and what is open
 
@@ -41,38 +44,46 @@ Both levels are built from synthesis to GDS by `make`. The routed slice passes
 the whole sign-off run (SIGNOFF PASS, runs signoff-slice-3 and signoff-slice-4), including mutants,
 coverage, gatesim, equivalence, crossings, slack in every mode at both
 corners, clocks, DRC, LVS by tracing and IR drop. The top (top-route-17) is
-routed with no router marker. Its whole sign-off run signoff-top-7 passes
-every group but one: lock, size, structure, design, equivalence, rtl, bench,
+routed with no router marker. Its whole sign-off run signoff-top-10 ended
+SIGNOFF PASS: lock, size, structure, design, equivalence, rtl, bench,
 coverage, gatesim, placement, mutants, crossings, LVS by tracing, parasitics,
 electrical (worst slew 298.2 ps against 320, on an L2 input in the test modes
 at SS), slack (setup +58.0 ps at func SS, hold +10.3 ps at FF), corners, grid,
 DRC, macros, exceptions, clocks (port skew 28.2 ps against 58.8), constrained,
-sdc, power, IR drop (0.83% a rail), routing, levels and goals. The project's
+sdc, power, IR drop (0.83% a rail), routing, levels, goals and record all
+pass. signoff-slice-4 and signoff-top-10 judged exactly the files that
+`make` builds from a clean checkout of commit c7dae48 (clean-rebuild-1, `runs/top_signoff.rst`;
+the GDS files differ only in their time stamps). The project's
 own checks pass on the final layouts: flat timing across the hierarchy in
 every mode and corner (func SS setup +1.0 ps), the top's and slice's clock-tree
 slew, scan shift through all 16 top and 8 slice chains, and the floorplan
 targets.
 
-Open, each with its figure in `signoff/pending` and `runs/top_signoff.rst`:
+`signoff/pending` is empty. Open, with their figures in `runs/`:
 
-- The top is not signed off. signoff-top-7 ended SIGNOFF FAIL on its record
-  check alone: the 40 ps setup margin of the top's repairs moved the cell area
-  (11,801 against 11,366 um2) and the worst setup slack (+58.0 against +17.7
-  ps) outside 2% of the figures that signoff-top-4 recorded in
-  `runs/signoff.csv`. signoff-top-8 (placement and slack alone, with
-  `--record`, on the same layout) renewed them; a whole top run after it has
-  not been made.
+- `make signoff` has not been run as one command. Its steps have run
+  separately on identical files: the rebuild from a clean checkout
+  (clean-rebuild-1, 17 minutes), the sign-off command on the slice
+  (signoff-slice-4) and on the top (signoff-top-10), and the project's own
+  checks on the final layouts.
+- The top's whole sign-off run needs nearly all of the machine's 47 GB while
+  the mutant proofs run. With 12 jobs the kernel ended the sign-off command
+  itself (signoff-top-9); with 8, it ended three of the mutant-proof
+  processes, and the mutants group passed without proving its survivors
+  equivalent (they stay counted as survivors). `make signoff` now gives both
+  levels 8 jobs.
 - Flat timing passes by 1.0 ps at func SS (`tri3` outputs, whose budget it
   counts from a slice register); it rests on the top's 40 ps repair margin.
-- `make signoff` has not been run end to end from a clean checkout.
 - Both levels are larger than the plan's estimates: the design holds about
   350,000 placed cells with the six slices, against 158,000. Both stay within
   the locked size bars.
 - The routed slice stands at 53.1%, so the final drop's 8% of slice logic does
   not fit within its 54% as planned. The final revision is not started.
-- The bench takes about 50 s under the sign-off command, above the 40 s it asks
-  for, and the slice's mutant draw passes with one mutant to spare.
-- CI runs `make check` in about 60 minutes, above the 20-minute aim.
+- The slice's mutant draw passes with one mutant to spare (26 of 30 caught in
+  signoff-slice-4). The bench took 31.6 s in signoff-slice-4 and
+  signoff-top-10 (50 s in signoff-slice-3).
+- CI ran `make check` in 45 minutes at the last landing, above the 20-minute
+  aim; most of it is the top's mutant draw.
 
 ## Building
 
@@ -85,7 +96,7 @@ platform is read from `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: slice synthesis and placement with its gates, equivalence, the floorplan targets, early sign-off of both levels, and bench, coverage and mutants at both levels. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. More than four hours: the top's whole sign-off run took 3 hours 17 minutes (signoff-top-7), the slice's about 46 minutes. |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. About four hours: both levels to GDS took 17 minutes from a clean checkout (clean-rebuild-1), the top's whole sign-off run 2 hours 30 minutes with 8 jobs (signoff-top-10), the slice's about 46 minutes with 12. |
 | `make slice` | Slice to GDS, views, pictures and its clock check (`flow/slice/README.rst`). |
 | `make top-gds` | Top to GDS against the slice's views (`flow/top/README.rst`). |
 | `make model` | The two protocol models (needs the `rumur` package); not part of CI. |
