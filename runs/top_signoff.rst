@@ -395,7 +395,9 @@ Whole sign-off after the record renewal (signoff-top-9, signoff-top-10)
 
 Both runs are ``signoff run signoff/bfe_top.toml`` on top-route-17, from commit
 c7dae48 with an empty ``signoff/pending``, without ``--record``, each with its
-own ``--out`` and nothing else running on the machine.
+own ``--out``. Nothing else ran on the machine during signoff-top-9; during
+signoff-top-10, the clean rebuild below ran beside it from 36 to 53 minutes in,
+after its mutants group had passed.
 
 signoff-top-9 (``-j 12``) stopped six and a half minutes in: the kernel ended
 the sign-off command's own process for lack of memory (14.1 GB resident) while
@@ -423,12 +425,13 @@ violations, and the DRC deck on 672 of the die's 3,358 windows. The bench took
 
 Memory: a log of available memory every 10 s showed two mutant-proof
 ``yosys`` processes of up to 22.5 and 15.8 GB at 7 to 8 minutes in, with
-nothing left available. The kernel ended three such processes (14:18 and
-14:29 in this run, and one left over from signoff-top-9). The mutants group
+nothing left available. The kernel ended two such processes in this run, at
+10 and 21 minutes in (a third, left running by signoff-top-9 after its end,
+had been ended before this run started). The mutants group
 passed with the notes "survivors were not tried for equivalence" and "not
 tried for differences that no output uses", each naming a ``yosys`` exit of
 -9: the survivors stay counted as survivors (90% of mutants caught, 95% of
-control mutants). After the mutants group, at least 18 GB stayed available.
+control mutants). After the mutants group, at least 13 GB stayed available.
 
 Rebuild from a clean checkout (clean-rebuild-1)
 -----------------------------------------------

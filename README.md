@@ -68,7 +68,7 @@ targets.
   checks on the final layouts.
 - The top's whole sign-off run needs nearly all of the machine's 47 GB while
   the mutant proofs run. With 12 jobs the kernel ended the sign-off command
-  itself (signoff-top-9); with 8, it ended three of the mutant-proof
+  itself (signoff-top-9); with 8, it ended two of the mutant-proof
   processes, and the mutants group passed without proving its survivors
   equivalent (they stay counted as survivors). `make signoff` now gives both
   levels 8 jobs.
