@@ -11,6 +11,7 @@ Exits 0 when everything compared is equal, 1 on any difference, a missing file
 or a record it cannot read.
 """
 import hashlib
+import itertools
 import json
 import os
 import sys
@@ -33,13 +34,14 @@ def gds_records(path):
 
 
 def compare_gds(a, b):
-    ra, rb = list(gds_records(a)), list(gds_records(b))
-    if ra == rb:
-        print(f"same: {a} and {b}, {len(ra)} records, apart from time stamps")
-        return 0
-    first = next((i for i, (x, y) in enumerate(zip(ra, rb)) if x != y), min(len(ra), len(rb)))
-    print(f"DIFFERENT: {a} ({len(ra)} records) and {b} ({len(rb)}), first at record {first}")
-    return 1
+    # streamed, so that a top's tens of millions of records are never held as lists
+    count = 0
+    for count, (x, y) in enumerate(itertools.zip_longest(gds_records(a), gds_records(b)), 1):
+        if x != y:
+            print(f"DIFFERENT: {a} and {b}, first at record {count - 1}")
+            return 1
+    print(f"same: {a} and {b}, {count} records, apart from time stamps")
+    return 0
 
 
 def compare_report(report, root):
