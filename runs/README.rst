@@ -536,6 +536,28 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - 
      - 
      - `top_signoff.rst`
+   * - make-signoff-1
+     - a59a988
+     - both
+     - ``make signoff`` on a clean clone: slice SIGNOFF PASS; the top's sign-off command ended by the kernel for lack of memory, no verdict; flat timing could not read the top's parasitics
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_signoff.rst`
+   * - make-signoff-2
+     - a59a988
+     - both
+     - ``make signoff`` on a clean clone, exit 0 in 3 h 28 min: SIGNOFF PASS at both levels, every own check passes (mutant proofs first in line for the kernel's OOM killer)
+     - +64.7 slice, +58.0 top (SS, sign-off)
+     - 0
+     - +9.2 slice, +10.3 top (FF, sign-off)
+     - none
+     - drc, lvs pass at both levels
+     - 11,801 um2 of cells (top)
+     - `top_signoff.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -466,3 +466,65 @@ ran separately (this rebuild; the sign-off command on the slice in
 signoff-slice-4, with ``-j 12``, and on the top in signoff-top-10, with ``-j
 8``, which the target now gives both levels after signoff-top-9; the project's
 own checks on top-route-17 as listed above for signoff-top-7).
+
+Whole sign-off as one command (make-signoff-1, make-signoff-2)
+--------------------------------------------------------------
+
+Both runs are ``make signoff`` on a fresh clone of commit a59a988 (the flow
+and RTL of c7dae48), with an empty home folder, ``env -i`` and a build folder
+of the clone's own, with nothing else running on the machine. The target
+builds both levels to GDS and views, runs the sign-off command with 8 jobs on
+the slice and then on the top, and then the project's own checks.
+
+make-signoff-1 ended with an error after 68 minutes. The build (17 minutes)
+and the slice's sign-off (SIGNOFF PASS, 28 groups) passed. About six and a
+half minutes into the top's run, while two mutant-proof ``yosys`` processes
+of about 15 GB each ran beside it, the kernel ended the sign-off command's own
+process (16.6 GB resident) for lack of memory; the top got no verdict. The own checks then ran: clock-tree slew at both levels, scan shift,
+four-state reset and the floorplan targets passed, and flat timing failed in
+all six runs because the top's parasitics, which the sign-off command writes,
+were missing.
+
+make-signoff-2 started the same target again from an empty build folder.
+Beside it ran the loop that is now ``flow/common/proofs_first.sh`` (then
+without its argument checks, and started from outside the clone), which
+gives each ``yosys`` process
+of the run's session an OOM score adjustment of 1000, so that the kernel ends
+a mutant proof rather than the sign-off command. It set 100 processes; the
+kernel ended two proofs (18.6 and 30.4 GB resident, about 7 and 11 minutes
+into the top's run) and nothing else. The run ended with exit status 0 after
+12,499 s (3 hours 28 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS bfe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     setup_slack_ns=0.064699 hold_slack_ns=0.009164 mutants 26 of 30 and 17 of 20 (survivors 3, 10, 19, 22)
+   SIGNOFF PASS bfe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+     setup_slack_ns=0.057951 hold_slack_ns=0.010275 cell_area_um2=11801 power_mw=454.18
+     mutants: "survivors were not tried for equivalence: yosys exited with -9"
+              survivors 0, 16, 28 (all) and 106 (control)
+   own checks:
+     clocks     slice 57.4 ps slow / 52.6 typical; top 43.7 / 36.2; top registers 34.8 / 25.8: pass
+     flat       func SS setup +1.0 ps, hold +21.9 ps; func FF setup +196.3, hold +9.2;
+                shift and capture SS +393.1 / +21.9, FF +789.3 / +9.2: pass
+     scan shift slice 8 chains, top 16 chains: PASS
+     fourstate  slice 10 control outputs, top 42, known after every reset: PASS
+     floorplan  slice (placed 51.7%, routed 53.1%), top (70.9% of the core, aspect 1.589,
+                channels 10.422 um, keep-out, SLVT 3.2% and 13.7%): 0 failures
+   make signoff rc=0 elapsed=12499s
+
+The lock group is not applicable in a clone outside the project's folder,
+since the locked limits are compared only there; signoff-top-10 and
+signoff-slice-4, run in the project's folder, passed it. Every figure equals
+signoff-top-10's and signoff-slice-4's. ``same_inputs.py report`` on both
+reports against the files that signoff-top-10 and signoff-slice-4 judged: 42
+of 44 and 38 of 39 inputs equal; ``same_inputs.py gds`` finds the two levels'
+GDS files the same apart from time stamps (50,457,003 and 12,910,059
+records).
+
+The top's mutants group passed as in signoff-top-10: its survivors stay
+counted as survivors, without the proof that could have replaced them.
+Survivor 106 (``pending_valid[1]`` stuck at 0 where the free entry is
+chosen) changes the choice only when both entries are valid, and then no
+entry is free, so no test can catch it; this was read from the RTL, not
+proved.

@@ -16,6 +16,9 @@ are from top-route-17 (commit 925064f, the flow as it stands) and its whole
 sign-off runs signoff-top-7 and signoff-top-10 (commit c7dae48), which gave the
 same figures. A rebuild of both levels from a clean checkout of commit c7dae48
 (clean-rebuild-1) gave the same files as those that the sign-off runs judged.
+`make signoff`, run as one command on a clean checkout of commit a59a988
+(make-signoff-2, the same flow and RTL), passed at both levels with the same
+figures and every own check.
 Layout figures rest on the memories' typical-only timing views and are
 estimates.
 
@@ -35,7 +38,7 @@ estimates.
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 57.4 ps slow, 52.6 typical; top 43.7 ps slow, 36.2 typical (worst tree pin; register clock pins 43.7 and 32.4) | slice-closure-2, top-route-17 |
 | Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 28.2 ps | signoff-top-7, signoff-top-10 |
 | Cells | slice about 24,000, top about 14,000 | slice 41,679, top 41,127 at synthesis | signoff-slice-3, signoff-top-4 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS (30 groups pass, record among them) | signoff-slice-4, signoff-top-10 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS (30 groups pass, record among them); `make signoff` as one command: exit 0, SIGNOFF PASS at both levels | signoff-slice-4, signoff-top-10, make-signoff-2 |
 
 ## What is closed and what is open
 
@@ -57,21 +60,21 @@ the GDS files differ only in their time stamps). The project's
 own checks pass on the final layouts: flat timing across the hierarchy in
 every mode and corner (func SS setup +1.0 ps), the top's and slice's clock-tree
 slew, scan shift through all 16 top and 8 slice chains, and the floorplan
-targets.
+targets. `make signoff` ran as one command from a clean checkout of commit
+a59a988 and ended with exit status 0 in 3 hours 28 minutes (make-signoff-2):
+both levels rebuilt, SIGNOFF PASS for the slice and for the top, and every
+own check passing (`runs/top_signoff.rst`).
 
 `signoff/pending` is empty. Open, with their figures in `runs/`:
 
-- `make signoff` has not been run as one command. Its steps have run
-  separately on identical files: the rebuild from a clean checkout
-  (clean-rebuild-1, 17 minutes), the sign-off command on the slice
-  (signoff-slice-4) and on the top (signoff-top-10), and the project's own
-  checks on the final layouts.
-- The top's whole sign-off run needs nearly all of the machine's 47 GB while
-  the mutant proofs run. With 12 jobs the kernel ended the sign-off command
-  itself (signoff-top-9); with 8, it ended two of the mutant-proof
-  processes, and the mutants group passed without proving its survivors
-  equivalent (they stay counted as survivors). `make signoff` now gives both
-  levels 8 jobs.
+- The top's whole sign-off run needs more than the machine's 47 GB while its
+  mutant proofs run (one proof reached 37 GB). The kernel ended the sign-off
+  command itself with 12 jobs (signoff-top-9) and with 8 in the first
+  `make signoff` (make-signoff-1). With `flow/common/proofs_first.sh` running
+  beside it, which puts the proof processes first in line for the kernel's
+  OOM killer, it ends proofs instead (make-signoff-2). Either way the top's
+  mutants group passes without the proofs that could replace its four
+  survivors (they stay counted as survivors: 27 of 30 and 19 of 20 caught).
 - Flat timing passes by 1.0 ps at func SS (`tri3` outputs, whose budget it
   counts from a slice register); it rests on the top's 40 ps repair margin.
 - Both levels are larger than the plan's estimates: the design holds about
@@ -82,8 +85,8 @@ targets.
 - The slice's mutant draw passes with one mutant to spare (26 of 30 caught in
   signoff-slice-4). The bench took 31.6 s in signoff-slice-4 and
   signoff-top-10 (50 s in signoff-slice-3).
-- CI ran `make check` in 45 minutes at the last landing, above the 20-minute
-  aim; most of it is the top's mutant draw.
+- CI has run `make check` in 45 to 67 minutes, above the 20-minute aim; most
+  of it is the top's mutant draw.
 
 ## Building
 
@@ -96,7 +99,7 @@ platform is read from `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: slice synthesis and placement with its gates, equivalence, the floorplan targets, early sign-off of both levels, and bench, coverage and mutants at both levels. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. About four hours: both levels to GDS took 17 minutes from a clean checkout (clean-rebuild-1), the top's whole sign-off run 2 hours 30 minutes with 8 jobs (signoff-top-10), the slice's about 46 minutes with 12. |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command on the slice and then the top, and the project's own checks: clock-tree slew, flat timing, scan shift, four-state reset and the floorplan targets on the final layouts. 3 hours 28 minutes from a clean checkout (make-signoff-2). On a machine of 47 GB or so, start it in a session of its own (`setsid`) and run `flow/common/proofs_first.sh SESSION LOG` beside it, or the kernel may end the top's sign-off command while the mutant proofs run. |
 | `make slice` | Slice to GDS, views, pictures and its clock check (`flow/slice/README.rst`). |
 | `make top-gds` | Top to GDS against the slice's views (`flow/top/README.rst`). |
 | `make model` | The two protocol models (needs the `rumur` package); not part of CI. |
