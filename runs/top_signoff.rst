@@ -480,17 +480,18 @@ make-signoff-1 ended with an error after 68 minutes. The build (17 minutes)
 and the slice's sign-off (SIGNOFF PASS, 28 groups) passed. About six and a
 half minutes into the top's run, while two mutant-proof ``yosys`` processes
 of about 15 GB each ran beside it, the kernel ended the sign-off command's own
-process (16.6 GB resident) for lack of memory; the top got no verdict. The own checks then ran: clock-tree slew at both levels, scan shift,
-four-state reset and the floorplan targets passed, and flat timing failed in
-all six runs because the top's parasitics, which the sign-off command writes,
-were missing.
+process (16.6 GB resident) for lack of memory; the top got no verdict. The
+own checks then ran: clock-tree slew at both levels, scan shift, four-state
+reset and the floorplan targets passed, and flat timing failed in all six
+runs because the top's parasitics, which the sign-off command writes, were
+missing.
 
 make-signoff-2 started the same target again from an empty build folder.
 Beside it ran the loop that is now ``flow/common/proofs_first.sh`` (then
 without its argument checks, and started from outside the clone), which
-gives each ``yosys`` process
-of the run's session an OOM score adjustment of 1000, so that the kernel ends
-a mutant proof rather than the sign-off command. It set 100 processes; the
+gives each ``yosys`` process of the run's session an OOM score adjustment of
+1000, so that the kernel ends a mutant proof rather than the sign-off
+command. It set 100 processes; the
 kernel ended two proofs (18.6 and 30.4 GB resident, about 7 and 11 minutes
 into the top's run) and nothing else. The run ended with exit status 0 after
 12,499 s (3 hours 28 minutes):
@@ -504,7 +505,8 @@ into the top's run) and nothing else. The run ended with exit status 0 after
      mutants: "survivors were not tried for equivalence: yosys exited with -9"
               survivors 0, 16, 28 (all) and 106 (control)
    own checks:
-     clocks     slice 57.4 ps slow / 52.6 typical; top 43.7 / 36.2; top registers 34.8 / 25.8: pass
+     clocks     worst clock-tree slew, slow / typical: slice 57.4 / 52.6 ps; top gpu_clk 43.7 / 36.2,
+                fabric_clk 34.8 / 25.8: pass (limit 60)
      flat       func SS setup +1.0 ps, hold +21.9 ps; func FF setup +196.3, hold +9.2;
                 shift and capture SS +393.1 / +21.9, FF +789.3 / +9.2: pass
      scan shift slice 8 chains, top 16 chains: PASS
