@@ -15,11 +15,12 @@ if [ $# -ne 2 ] || ! [[ $1 =~ ^[0-9]+$ ]]; then
   exit 2
 fi
 sid=$1; out=$2
-if ! ps -eo sess= | grep -qw "$sid"; then
+session_lives() { ps -eo sess= | grep -qw "$sid"; }
+if ! session_lives; then
   echo "proofs_first.sh: no process in session $sid" >&2
   exit 1
 fi
-while ps -eo sess= | grep -qw "$sid"; do
+while session_lives; do
   for p in $(ps -eo pid=,sess=,comm= | awk -v s="$sid" '$2==s && $3 ~ /^yosys/ {print $1}'); do
     f=/proc/$p/oom_score_adj
     if [ -w "$f" ] && [ "$(cat "$f" 2>/dev/null)" != 1000 ]; then
