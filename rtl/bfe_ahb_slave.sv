@@ -47,8 +47,10 @@ module bfe_ahb_slave (
   assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign malformed     = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0);
 
-  // The response registers keep working in reset. A transfer whose address phase meets the
-  // reset, or the two synchronizer cycles after it, still gets its two-cycle ERROR response.
+  // The response registers keep working in reset. A transfer in its data phase when the reset
+  // falls, or whose address phase meets the reset or the two synchronizer cycles after it, gets
+  // the two-cycle ERROR response. A write cut in WRITE_DATA is not issued; one cut in ISSUE or
+  // WAIT keeps its held fields, so the gpu_clk side does it whole or not at all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
@@ -56,7 +58,7 @@ module bfe_ahb_slave (
         state         <= IDLE;
         ahb_hreadyout <= 1'b1;
         ahb_hresp     <= 1'b1;
-      end else if (address_phase) begin
+      end else if (state != IDLE || address_phase) begin
         state         <= ERROR_FIRST;
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b1;

@@ -611,10 +611,10 @@ module bfe_bin_writer (
     .axi_error    (axi_error)
   );
 
-  // report idle
+  // report idle, from reset on
   always_ff @(posedge clk) begin
     if (!rst_n)
-      idle <= 1'b0;
+      idle <= 1'b1;
     else
       idle <= !take & !(|line_valid) & !intake_valid & !skid_valid & !(|pending_valid)
             & !evict_busy & !line_load & !remap_read_valid & !lookup_wait & burst_idle;

@@ -536,10 +536,10 @@ module bfe_read_cache #(
   assign vertex_present = output_present[0];
   assign vertex_info    = output_info[0];
 
-  // register the status outputs
+  // register the status outputs; idle from reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle         <= 1'b0;
+      idle         <= 1'b1;
       retire_stall <= 1'b0;
     end else begin
       idle         <= !compare_valid && !resolve_valid && queue_empty && !data_valid && output_count == 2'd0

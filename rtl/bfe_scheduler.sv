@@ -328,10 +328,10 @@ module bfe_scheduler (
     end
   end
 
-  // register slice status
+  // register slice status; every slice is drained in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drained     <= '0;
+      drained     <= '1;
       pass_failed <= 1'b0;
     end else begin
       drained     <= pass_drained;

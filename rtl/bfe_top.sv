@@ -164,6 +164,7 @@ module bfe_top (
   logic [5:0]          lane_credit;
   logic                pass_start;
   logic [5:0]          pass_drained;
+  logic [5:0]          slice_drained;
   logic [5:0]          pass_error;
 
   // slice register windows
@@ -303,6 +304,11 @@ module bfe_top (
     );
   end
 
+  // A slice counts as drained only while its east-edge stage holds no beat either, so that the
+  // pass ends after its last beat has been taken at the pins. The stage is a queue: it holds a
+  // beat exactly when its output valid is high.
+  assign slice_drained = pass_drained & ~tri_port_valid;
+
   assign l2_0_awvalid       = l2_0_awvalid_internal & gpu_port_rst_n;
   assign l2_0_awready_gated = l2_0_awready & gpu_port_rst_n;
   assign l2_0_wvalid        = l2_0_wvalid_internal & gpu_port_rst_n;
@@ -360,7 +366,7 @@ module bfe_top (
     .lane1_data    (lane1_data),
     .lane_credit   (lane_credit),
     .pass_start    (pass_start),
-    .pass_drained  (pass_drained),
+    .pass_drained  (slice_drained),
     .pass_error    (pass_error)
   );
 
