@@ -1,7 +1,7 @@
 Milkfish-BFE integration notes
 ==============================
 
-Milkfish-BFE is delivered as a hard block, ``bfe_top``, about 612 x 408 um on
+Milkfish-BFE is delivered as a hard block, ``bfe_top``, 728.73 x 458.73 um on
 ASAP7, with six placed ``bfe_slice`` partitions inside. The GPU places two of
 them, one per shader-core half. These notes give what you must provide around
 the block. Port and register behaviour is in the Milkfish-BFE interface, and
@@ -36,9 +36,12 @@ both domains, the reset pipeline to the slices and the round trip of the
 register handshake.
 
 While a domain is in reset, none of its ports completes a transfer. The
-readies and valids of those ports fall in the cycle in which the reset is
-asserted, without waiting for a clock edge. While the ``gpu_clk`` domain is in
-reset, every AHB-Lite access ends with the two-cycle ERROR response.
+readies and valids of the ``gpu_clk`` ports fall in the cycle in which
+``gpu_rst_n`` is asserted, without waiting for a clock edge. The AHB-Lite slave
+acts on ``fabric_rst_n`` from the first ``fabric_clk`` edge after it falls.
+While the ``gpu_clk`` domain is in reset, an AHB-Lite access ends with the
+two-cycle ERROR response, unless it completed before the reset reached the
+``fabric_clk`` side (see the interface, Clocks and resets).
 
 You must reset the L2 side of both L2 ports with the same ``gpu_rst_n``. Every
 read and write outstanding at the L2 when the reset is asserted must be
@@ -49,6 +52,10 @@ the reset, and it would take such a response as the answer to a new request.
 The vertex sources must be reset by ``gpu_rst_n`` as well and drop any record
 that they offer. The lanes are closed in reset, so an offer held across it
 would be taken as the first record of the next pass.
+
+The rasterizers must be reset by ``gpu_rst_n`` as well. Every ``triK_valid``
+falls with the reset and the tile in progress is lost, so its end-of-tile beat
+never comes.
 
 After ``gpu_rst_n`` rises, the vertex lanes stay closed until software starts a
 pass. A ``fabric_rst_n`` reset alone leaves a pass running.
@@ -140,12 +147,12 @@ Keep-out
 --------
 
 The block leaves a square free for the chip's process and thermal monitor at
-the GPU hot spot. The square is 35 x 35 um with a 3 um halo, centered 40% of
-the die width from the west edge and at mid-height. Inside the whole 41 x 41 um
-the block has no cells and no wires on M1 to M4. Its own wires cross the
-square on M5 to M7 only. The monitor can use M1 to M4 inside the square, and
-its connections must leave it on M8 or above, because the block routes M1 to
-M7 everywhere else.
+the GPU hot spot. The square is 35 x 35 um with a 3 um halo, centered at
+x 291.49 um and y 229.37 um (40% of the die width from the west edge, at
+mid-height). Inside the whole 41 x 41 um the block has no cells and no wires
+on M1 to M4. Its own wires cross the square on M5 to M7 only. The monitor can
+use M1 to M4 inside the square, and its connections must leave it on M8 or
+above, because the block routes M1 to M7 everywhere else.
 
 Power
 -----

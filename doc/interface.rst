@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Reset of the ``fabric_clk`` domain, active low, asynchronous assertion.
 
-Each reset must stay low for at least 40 ns while both clocks run. That is 35
+Each reset must stay low for at least 40 ns while both clocks run. That is 34
 ``gpu_clk`` cycles and 16 ``fabric_clk`` cycles, which covers the two-stage
 synchronizers in both domains, the four-stage reset pipeline to the slices and
 the round trip of the register handshake. Both resets may be asserted together
@@ -37,7 +37,8 @@ A reset of the ``gpu_clk`` domain alone (``gpu_rst_n`` low) does this:
 
 - Every register of the scheduler, the AXI arbiter, the six slices and the
   ``gpu_clk`` half of the register handshake returns to its reset value. A pass
-  in progress is lost, and every register in the map returns to its reset value.
+  in progress is lost, every chunk loses its block, and every register in the
+  map returns to its reset value.
 - From the cycle in which ``gpu_rst_n`` falls, without waiting for a clock edge,
   ``vtx0_ready``, ``vtx1_ready``, every ``triK_valid``, every L2 ``*valid`` and
   every L2 ``rready`` and ``bready`` are low. They stay low until the domain
@@ -60,15 +61,18 @@ A reset of the ``gpu_clk`` domain alone (``gpu_rst_n`` low) does this:
 
 A reset of the ``fabric_clk`` domain alone (``fabric_rst_n`` low) does this:
 
-- The AHB-Lite slave returns to idle. While no transfer is addressed to it,
-  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+- The AHB-Lite slave acts on the reset from the first ``fabric_clk`` edge after
+  ``fabric_rst_n`` falls. A transfer in its data phase at that edge ends with
+  the two-cycle ERROR response in the cycles after the first two edges of the
+  reset, and a write among them is done whole or not at all. From the third
+  edge on, while no transfer is addressed to the slave, ``ahb_hreadyout`` is
+  high and ``ahb_hresp`` is OKAY.
 - A transfer whose address phase falls while the slave is in reset, including
   the two ``fabric_clk`` cycles of its synchronizer after ``fabric_rst_n``
   rises, ends with the two-cycle ERROR response. No such transfer has any
   effect.
 - The ``gpu_clk`` half of the register handshake is reset through a two-stage
-  synchronizer that synchronizes assertion as well as release. A register
-  write that was on its way is either done whole or not at all.
+  synchronizer that synchronizes assertion as well as release.
 - Pass control, the register values and all data traffic are untouched. A pass
   in progress keeps running.
 
@@ -117,16 +121,19 @@ chunk, and ``block`` is the 4 KiB block that the chunk was given.
 
 A record whose ``id[31:16]`` differs from ``ID_WINDOW`` is dropped and counted in
 ``ID_ERRORS``. The first record of a chunk in the pass gives the chunk the next
-block: block ``POOL_BASE + n`` for the (n+1)-th chunk. ``CHUNKS`` counts them.
+block: block ``POOL_BASE + n``, modulo 2^28, for the (n+1)-th chunk. ``CHUNKS``
+counts them. Chunks get their blocks in the order of their first records on
+each lane, and the order between the two lanes is free.
 
 A slice may see the same vertex ID again while its position is still buffered.
 The repeated record is then dropped. Positions of one ID are expected to be
 equal. If they differ, which one is stored is not specified. The order in
-which lines are written and the order between the two lanes are free. Before
-the end marker reaches it, a slice writes a line only to make room for another
-of its lines with the same ``id[8:3]``, so a line that no such record follows
-before the end marker is written exactly once. At the end of the pass, every
-accepted record's 16 bytes are in L2 and no other byte has been written.
+which lines are written and the order between the two lanes are free. A slice
+holds one line for each ``id[8:3]``, and a record of another of its lines with
+the same ``id[8:3]`` writes the held line first. Before the end marker reaches
+it, a slice writes a line at no other time, so a line that no such record
+follows before the end marker is written exactly once. At the end of the pass,
+every accepted record's 16 bytes are in L2 and no other byte has been written.
 
 Render pass records
 ~~~~~~~~~~~~~~~~~~~
@@ -172,6 +179,10 @@ in the last binning pass.
 A packet whose ``raster`` is 6 or 7, or which arrives on the wrong lane, is
 dropped and counted in ``LANE_ERRORS``.
 
+A rasterizer that holds ``triK_ready`` low stops its whole lane, and so the
+other two rasterizers of the lane, once its slice's record queue (four
+packets) is full and the lane's next packet is for it.
+
 Triangle outputs
 ----------------
 
@@ -193,6 +204,9 @@ Triangle outputs
    * - ``triK_data[383:0]``
      - out
      - Triangle, or tile coordinates in an end-of-tile beat.
+
+Once ``triK_valid`` is high, it stays high and the beat stays unchanged until
+the beat is taken or ``gpu_rst_n`` falls.
 
 Rasterizer K receives the triangles of its packets in packet and index order.
 A triangle beat holds vertex a in bits 127 to 0, b in 255 to 128 and c in 383
@@ -334,7 +348,7 @@ the start of a binning pass. Fields not listed read zero.
    * - 0x004
      - ``STATUS``
      - R
-     - bit 0 ``ACTIVE``, bit 1 ``KIND``, bit 2 ``END_REQUESTED``, bit 3 ``DONE``, bit 4 ``ERROR``, bits 13:8 ``SLICE_DRAINED``
+     - bit 0 ``ACTIVE``, bit 1 ``KIND``, bit 2 ``END_REQUESTED``, bit 3 ``DONE``, bit 4 ``ERROR``, bits 13:8 ``SLICE_DRAINED``. Reset 0x00003F00.
    * - 0x008
      - ``ID_WINDOW``
      - RW
@@ -424,10 +438,14 @@ start. ``END_REQUESTED`` is high from the ``END`` write until the pass ends.
 A write with ``END`` while a pass is active and no end is requested closes both
 lanes. The scheduler sends an end marker to every slice behind the last record
 sent to it. A slice is drained when the marker has passed, every buffer, queue
-and miss entry is empty, every open tile is closed with its end-of-tile beat
-taken at ``triK`` and, in a binning pass,
-every line write has its response. When all six are drained, ``ACTIVE`` falls
-and ``DONE`` rises. ``END`` otherwise is ignored.
+and miss entry is empty, every open tile is closed, every triangle and
+end-of-tile beat of the pass has been taken at ``triK`` and, in a binning pass,
+every line write has its response. When all six are drained, ``ACTIVE``
+falls and ``DONE`` rises. ``END`` otherwise is ignored.
+
+Write ``END`` only after the sources have offered their last record of the
+pass. A record still offered when ``END`` closes the lanes is taken by the next
+pass, binning or render.
 
 ``ID_WINDOW`` and ``POOL_BASE`` take writes only while no pass is active. A write
 during a pass is ignored.
@@ -515,13 +533,13 @@ top's reset pipeline.
      - One cycle high for each freed place of the slice's record queue.
    * - ``pass_start``
      - in
-     - One cycle high at the start of a pass.
+     - One cycle high at the start of a pass. Records may follow from the cycle after it.
    * - ``pass_render``
      - in
      - The pass kind, valid with ``pass_start`` and held during the pass.
    * - ``pass_drained``
      - out
-     - Drained, as above. High after reset, low from the cycle after ``pass_start`` until the end marker has passed.
+     - Drained, as above, with every beat taken at ``tri``. The top counts the slice as drained only while its east-edge stage is empty as well. High from the first edge in reset, low from the cycle after ``pass_start`` until the end marker has passed.
    * - ``pass_error``
      - out
      - An error counter of the slice rose since the pass started.

@@ -100,9 +100,11 @@ render read returns the value written by the last completed binning pass.
 When software writes ``END``, the scheduler closes both lanes and sends an end
 marker to every slice behind the last record that it took from the lanes. A
 slice is drained when the marker has passed, its buffers, record queue, retire
-queue and miss entries are empty, every open tile is closed and its last beat
-has been taken at ``triK``, and, in a binning pass, every line write has its B
-response. In a render pass the marker passes down the lookup path in order. If
+queue and miss entries are empty, every open tile is closed, every triangle and
+end-of-tile beat of the pass has been taken at ``triK``, and, in a binning pass,
+every line write has its B response. The top therefore counts a slice as
+drained only while the slice's east-edge stage (see Port budgets) is empty as
+well. In a render pass the marker passes down the lookup path in order. If
 a tile is still open there, the slice sends that tile's end-of-tile beat,
 counts the case in ``TILE_ERRORS`` and then reports itself drained.
 
@@ -179,10 +181,12 @@ comes straight from index bits 7 to 2.
    * - 4 (A+1)
      - Tag compare with the remap block and the valid bits, bank read
    * - 5 (A+2)
-     - Bank data through the crossbar into a vertex lane
+     - Bank data through the crossbar into the read cache's output register
    * - 6 (A+3)
-     - Assembler output register drives ``tri`` across the die
+     - Read cache output register drives the assembler, which forms the triangle
    * - 7 (A+4)
+     - Assembler output register drives ``tri`` across the die
+   * - 8 (A+5)
      - East-edge stage register drives ``triK``
 
 The latency of a triangle counts from its last index's packet handshake plus
@@ -413,28 +417,28 @@ Top
 
 The six slices stand in two rows of three. The north row is mirrored about the
 x axis, so the pin edge of every slice faces the spine between the rows.
-Channels between slices are planned at 10 um and may grow to 12 um. The spine
+Channels between slices are 10.42 um, within the 12 um allowed. The spine
 holds all top logic, the repeaters of the slice buses and the keep-out.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Plan
+     - Value
    * - Die
-     - about 612 x 408 um (1.5)
+     - 728.73 x 458.73 um (1.59)
    * - South row (slices 3 to 5)
-     - y 0 to 134 um
+     - y 2.16 to 159.30 um
    * - Spine
-     - y 134 to 274 um (140 um, at least 130 um)
+     - y 159.30 to 299.43 um (140.13 um, at least 130 um)
    * - North row (slices 0 to 2), mirrored
-     - y 274 to 408 um
+     - y 299.43 to 456.57 um
    * - Slice columns
-     - x from about 2, 208 and 414 um, 196 um wide
+     - x from 2.16, 247.10 and 492.05 um, 234.52 um wide
    * - Keep-out
-     - centered at x 244.8 um (40% of the width), y 204 um, 35 x 35 um plus a 3 um halo
+     - centered at x 291.49 um (40% of the width), y 229.37 um (half the height), 35 x 35 um plus a 3 um halo
    * - Keep-out blockage
-     - 41 x 41 um, no cells and no routing on M1 to M4
+     - 41 x 41 um, x 270.99 to 311.99 um and y 208.87 to 249.87 um, no cells and no routing on M1 to M4
 
 The spine height comes from the wires that must pass the keep-out column.
 About 1,900 east-west wires cross it: the ``tri`` buses of slices 0 and 3,
@@ -585,6 +589,9 @@ it is measured:
   rest in lists.
 - Tiles hold 100 to 300 triangles (mean 200).
 - 6% of indices are the first touch of their line in the pass.
+- The other indices fall on lines first touched earlier in the pass, chosen at
+  random among them. Each slice's indices lie in four chunks, 256 lines, which
+  its cache holds all at once.
 - The L2 model answers 60 to 120 cycles after the address, out of order
   between IDs.
 
@@ -643,10 +650,10 @@ The base revision's RTL is frozen at commit 9f27cdc, after the east-edge
 stages and the read intakes that the top's routes called for. At freeze the
 slice outline is 234.52 x 157.14 um (aspect 1.49) around a core of 232.36 x
 154.98 um, planned at 50.0% utilization, 51.7% once placed and 53.1% once
-routed and repaired (fill cells aside, run slice-closure-2). The top's die is
-728.73 x 458.73 um (aspect 1.59), with the slices in two rows, channels of
-10.42 um and a spine of 140.13 um. A later change to the RTL needs a reason from
-a report, a review or a failing test, and its run is recorded with the project.
+routed and repaired (fill cells aside, run slice-closure-2). The top's
+floorplan is the one given in section Floorplan. A later change to the RTL
+needs a reason from a report, a review or a failing test, and its run is
+recorded with the project.
 
 Note that the routed slice already stands at 53.1%, so the final drop's 8% of
 slice logic will not fit within 54% as the base was planned. The final
