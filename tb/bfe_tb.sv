@@ -578,19 +578,35 @@ module bfe_tb;
 
   // The slave answers from registers, so it is judged from the second
   // fabric_clk edge in reset, and not while an address phase of the last
-  // two edges may still be getting its ERROR response.
+  // two edges may still be getting its ERROR response. A transfer still
+  // waiting in its data phase when the reset falls must get the two-cycle
+  // ERROR response at the first two edges of the reset.
   int fabric_reset_edges;
   logic [1:0] recent_address_phase;
+  bit reset_cut_transfer;
 
   initial begin
     fabric_reset_edges = 0;
     recent_address_phase = 0;
+    reset_cut_transfer = 0;
   end
 
   always @(posedge fabric_clk) begin
     if (checks_on && !fabric_rst_n) begin
-      if (fabric_reset_edges >= 2 && recent_address_phase == 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (fabric_reset_edges == 0) begin
+        reset_cut_transfer = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0;
+      end else if (fabric_reset_edges == 1 && reset_cut_transfer) begin
+        if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+          fail($sformatf("transfer cut by fabric reset: hreadyout %b hresp %b after the first edge, expected ERROR 0 1",
+                         ahb_hreadyout, ahb_hresp));
+      end else if (fabric_reset_edges == 2 && reset_cut_transfer) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail($sformatf("transfer cut by fabric reset: hreadyout %b hresp %b after the second edge, expected ERROR 1 1",
+                         ahb_hreadyout, ahb_hresp));
+      end else if (fabric_reset_edges >= 2 && recent_address_phase == 0
+                   && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail("ahb_hreadyout low or ahb_hresp high in fabric reset");
+      end
       fabric_reset_edges <= fabric_reset_edges + 1;
     end else begin
       fabric_reset_edges <= 0;
@@ -1402,7 +1418,10 @@ module bfe_tb;
     gpu_rst_n = 1;
     fabric_rst_n = 1;
     checks_on = 1;
-    wait_fabric(4);
+    if (test_name == "reset_status")
+      status_after_power_up();
+    else
+      wait_fabric(4);
 
     case (test_name)
       "workload": test_workload();
@@ -1415,6 +1434,9 @@ module bfe_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "pass_end": test_pass_end();
+      "done_after_beats": test_done_after_beats();
+      "reset_status": test_reset_status();
+      "reset_fabric_cut": test_reset_fabric_cut();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -745,3 +745,299 @@
 
     run_pass(2);
   endtask
+
+  // ------------------------------------------------------------------
+  // DONE after the last beats of a render pass
+  task automatic clear_pass(int number, bit render);
+    pass_number = number;
+    pass_render = render;
+    register_checks.delete();
+    image.delete();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_head[lane] = 0;
+      lane_tail[lane] = 0;
+      lane_hold[lane] = RECORDS_MOST;
+      lane_taken[lane] = 0;
+    end
+    for (int k = 0; k < 6; k++) begin
+      expected_head[k] = 0;
+      expected_tail[k] = 0;
+      triangle_beats[k] = 0;
+      first_packet_cycle[k] = -1;
+      last_beat_cycle[k] = 0;
+    end
+    beats_seen = 0;
+  endtask
+
+  task automatic test_done_after_beats();
+    localparam logic [127:0] POSITION = 128'h3F800000_3F000000_42C80000_41200000;
+    localparam logic [39:0] BLOCK = 40'h0000100000;
+    logic [31:0] value;
+    lane_record_t record;
+    image_entry_t entry;
+    beat_t beat;
+    read_latency_min = 20;
+    read_latency_max = 40;
+
+    // bin vertex 0x0500 of chunk 5 into the block at POOL_BASE 0x100
+    $display("[%0t] binning pass: one record of chunk 5 on lane 0", $time);
+    block_map.delete();
+    clear_pass(0, 0);
+    reg_write(REG_POOL_BASE, 32'h00000100);
+    record.wait_other = 0;
+    record.wait_beats = 0;
+    record.id = 32'h00000500;
+    record.data = POSITION;
+    lane_records[0][0] = record;
+    lane_tail[0] = 1;
+    entry.address = BLOCK;
+    entry.data = POSITION;
+    entry.slice = 2;
+    entry.chunk = 5;
+    image.push_back(entry);
+    pass_start();
+    pass_wait_fed(2000);
+    pass_request_end();
+    pass_wait_done(4000);
+    pass_check();
+
+    for (int raster = 0; raster < 6; raster++) begin
+      int waited;
+      bit done_seen;
+      $display("[%0t] render pass with tri%0d_ready held low", $time, raster);
+      clear_pass(raster + 1, 1);
+
+      // one strip triangle of indices 0x0500 to 0x0502 that closes tile (7, 9)
+      record.id = {8'd9, 8'd7, 7'd0, 1'b1, 3'd2, 1'b1, 1'b1, 3'(raster)};
+      record.data = {80'd0, 16'h0502, 16'h0501, 16'h0500};
+      lane_records[raster / 3][0] = record;
+      lane_tail[raster / 3] = 1;
+      beat.end_beat = 0;
+      beat.place = 4'(PLACE_NONE);
+      beat.record = 0;
+      beat.address_a = BLOCK;
+      beat.address_b = BLOCK | 40'h10;
+      beat.address_c = BLOCK | 40'h20;
+      beat.tile = 0;
+      expected_beats[raster][0] = beat;
+      beat.end_beat = 1;
+      beat.tile = 16'h0907;
+      expected_beats[raster][1] = beat;
+      expected_tail[raster] = 2;
+      ready_hold[raster] = 1;
+      pass_start();
+
+      // request the end 50 cycles after the triangle is offered
+      waited = 0;
+      while (tri_valid[raster] !== 1'b1 && waited < 2000) begin
+        @(posedge gpu_clk);
+        waited++;
+      end
+      if (tri_valid[raster] !== 1'b1)
+        fail($sformatf("tri%0d: no triangle offered after %0d cycles", raster, waited));
+      wait_gpu(50);
+      pass_request_end();
+
+      // poll STATUS while both beats wait at the pins
+      done_seen = 0;
+      for (int poll = 0; poll < 30 && !done_seen; poll++) begin
+        reg_read(REG_STATUS, value);
+        if (value[3] === 1'b1) begin
+          done_seen = 1;
+          fail($sformatf("STATUS %h: DONE while %0d beats of the pass wait at tri%0d with ready low", value,
+                         expected_size(raster), raster));
+        end else if (value[2] !== 1'b1 || value[0] !== 1'b1) begin
+          fail($sformatf("STATUS %h with beats held at tri%0d: expected ACTIVE and END_REQUESTED", value, raster));
+        end
+      end
+      if (!done_seen && value[8 + raster] !== 1'b0)
+        fail($sformatf("STATUS %h: slice %0d drained while tri%0d holds its beats", value, raster, raster));
+      if (expected_size(raster) != 2 || tri_valid[raster] !== 1'b1)
+        fail($sformatf("tri%0d: %0d beats left and valid %b while ready was held low", raster, expected_size(raster),
+                       tri_valid[raster]));
+      $display("[%0t] STATUS %h after 30 reads with tri%0d held", $time, value, raster);
+
+      // release the rasterizer, and both beats must come out before DONE
+      ready_hold[raster] = 0;
+      pass_wait_done(4000);
+      pass_check();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // drained status after reset
+  // Release the reset that the caller holds at the given time after a
+  // fabric_clk edge, with the address phase of a STATUS read at the given
+  // edge after the release.
+  task automatic release_then_status(input bit both, input real delay, input int edge_number, output int result,
+                                     output logic [31:0] value);
+    @(posedge fabric_clk);
+    fork
+      begin
+        #(delay);
+        gpu_rst_n = 1;
+        if (both)
+          fabric_rst_n = 1;
+      end
+      begin
+        repeat (edge_number - 1) @(posedge fabric_clk);
+        #0.05;
+        ahb_call(0, REG_STATUS, 0, 3'd2, value, result);
+      end
+    join
+  endtask
+
+  // Find the first edge after the release at which STATUS is answered OKAY,
+  // with one reset for each edge tried.
+  task automatic status_trial(input bit both, input real delay, output int okay_edge);
+    string kind;
+    kind = both ? "both resets" : "gpu reset";
+    okay_edge = 0;
+    for (int edge_number = 1; edge_number <= 6 && okay_edge == 0; edge_number++) begin
+      logic [31:0] value;
+      int result;
+      gpu_rst_n = 0;
+      if (both)
+        fabric_rst_n = 0;
+      #40.0;
+      flush_after_reset();
+      release_then_status(both, delay, edge_number, result, value);
+      if (result == AHB_OKAY) begin
+        okay_edge = edge_number;
+        if (value !== 32'h00003F00)
+          fail($sformatf("%s released %0.3f ns after a fabric_clk edge: STATUS %h at edge %0d, expected 00003f00",
+                         kind, delay, value, edge_number));
+        for (int again = 0; again < 2; again++) begin
+          reg_read(REG_STATUS, value);
+          if (value !== 32'h00003F00)
+            fail($sformatf("%s released %0.3f ns after a fabric_clk edge: STATUS %h on read %0d, expected 00003f00",
+                           kind, delay, value, again + 2));
+        end
+      end else if (result != AHB_ERROR) begin
+        fail($sformatf("STATUS read at edge %0d after a reset ended with response %0d", edge_number, result));
+      end
+    end
+    if (okay_edge == 0)
+      fail($sformatf("%s released %0.3f ns after a fabric_clk edge: no STATUS read OKAY up to edge 6",
+                     kind, delay));
+  endtask
+
+  // Read STATUS from the third fabric_clk edge after the power-up release,
+  // the first that the fabric reset synchronizer leaves open.
+  task automatic status_after_power_up();
+    logic [31:0] value;
+    int result;
+    int reads;
+    repeat (2) @(posedge fabric_clk);
+    #0.05;
+    reads = 0;
+    do begin
+      ahb_call(0, REG_STATUS, 0, 3'd2, value, result);
+      reads++;
+      if (result == AHB_OKAY && value !== 32'h00003F00)
+        fail($sformatf("STATUS %h on read %0d after power-up reset, expected 00003f00", value, reads));
+    end while (result != AHB_OKAY && reads < 4);
+    if (result != AHB_OKAY)
+      fail($sformatf("STATUS read %0d after power-up reset ended with response %0d", reads, result));
+    $display("[%0t] power-up: STATUS %h on read %0d", $time, value, reads);
+  endtask
+
+  task automatic test_reset_status();
+    int first_okay [7];
+    int okay_edge;
+    for (int k = 0; k < 7; k++)
+      first_okay[k] = 0;
+
+    // step the release over a fabric_clk period, about a twentieth of gpu_clk at a time
+    $display("[%0t] gpu reset alone, release swept", $time);
+    for (int step = 0; step < 40; step++) begin
+      status_trial(0, 0.06 + 0.06 * real'(step), okay_edge);
+      first_okay[okay_edge]++;
+    end
+    $display("[%0t] both resets, release swept", $time);
+    for (int step = 0; step < 20; step++) begin
+      status_trial(1, 0.09 + 0.12 * real'(step), okay_edge);
+      first_okay[okay_edge]++;
+    end
+    $display("first STATUS answered OKAY at edge 1 to 6 after the release: %0d %0d %0d %0d %0d %0d", first_okay[1],
+             first_okay[2], first_okay[3], first_okay[4], first_okay[5], first_okay[6]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // transfer cut by a fabric reset
+  // The master is not reset with the slave, so it waits for the cut
+  // transfer's response. The fall is swept over the data phase a quarter of
+  // a gpu_clk period at a time, and kept off the fabric_clk edges.
+  task automatic test_reset_fabric_cut();
+    int cut_count;
+    int cut_done;
+    ahb_abort_on_reset = 0;
+    for (int write = 1; write >= 0; write--) begin
+      string kind;
+      kind = write ? "write" : "read";
+      cut_count = 0;
+      cut_done = 0;
+      $display("[%0t] fabric reset swept over a %s of ID_WINDOW", $time, kind);
+      for (int step = 0; step < 64; step++) begin
+        logic [31:0] held;
+        logic [31:0] data;
+        logic [31:0] value;
+        int result;
+        bit cut;
+        real offset;
+        real phase;
+        held = 32'h00001200 + 32'(step);
+        data = 32'h0000A500 + 32'(step);
+        reg_write(REG_ID_WINDOW, held);
+        offset = 0.03 + real'(step) * gpu_period / 4.0;
+        phase = offset - 2.5 * $floor(offset / 2.5);
+        if (phase < 0.02 || phase > 2.48)
+          offset += 0.05;
+        cut = 0;
+        result = AHB_ABORTED;
+
+        // address phase at the next edge, the fall after it
+        @(posedge fabric_clk);
+        fork
+          begin
+            #0.05;
+            ahb_call(write, REG_ID_WINDOW, data, 3'd2, value, result);
+          end
+          begin
+            #(2.5 + offset);
+            cut = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0;
+            fabric_rst_n = 0;
+            #40.0;
+            fabric_rst_n = 1;
+          end
+        join
+        wait_fabric(3);
+
+        // judge the response and the register
+        if (cut) begin
+          cut_count++;
+          if (result != AHB_ERROR)
+            fail($sformatf("%s of ID_WINDOW cut by fabric reset %0.3f ns into its data phase ended with response %0d, expected ERROR",
+                           kind, offset, result));
+        end else if (result == AHB_OKAY && !write && value != held) begin
+          fail($sformatf("read of ID_WINDOW before fabric reset returned %h, expected %h", value, held));
+        end
+        reg_read(REG_ID_WINDOW, value);
+        if (write && value != held && value != data)
+          fail($sformatf("ID_WINDOW %h after a write of %h cut by fabric reset, expected %h or %h", value, data, held,
+                         data));
+        else if (write && result == AHB_OKAY && value != data)
+          fail($sformatf("ID_WINDOW %h after a write of %h answered OKAY", value, data));
+        else if (!write && value != held)
+          fail($sformatf("ID_WINDOW %h after a read cut by fabric reset, expected %h", value, held));
+        if (write && cut && value == data)
+          cut_done++;
+      end
+      $display("[%0t] %0d of 64 %ss cut in their data phase", $time, cut_count, kind);
+      if (write)
+        $display("[%0t] %0d of the cut writes done, %0d not done", $time, cut_done, cut_count - cut_done);
+      if (cut_count < 16)
+        fail($sformatf("only %0d %ss cut in their data phase", cut_count, kind));
+    end
+    ahb_abort_on_reset = 1;
+  endtask
