@@ -173,6 +173,7 @@ module bfe_top (
   logic [5:0]          cfg_addr;
   logic [31:0]         cfg_wdata;
   logic [5:0][31:0]    cfg_rdata;
+  logic [5:0][31:0]    window_rdata;
 
   // slice AXI masters
   logic [5:0]          axi_awvalid;
@@ -309,6 +310,14 @@ module bfe_top (
   // beat exactly when its output valid is high.
   assign slice_drained = pass_drained & ~tri_port_valid;
 
+  // the window's DRAINED bit waits for the east-edge stage as well
+  always_comb begin
+    window_rdata = cfg_rdata;
+    for (int s = 0; s < 6; s++)
+      if (cfg_addr == 6'd0)
+        window_rdata[s][0] = cfg_rdata[s][0] & ~tri_port_valid[s];
+  end
+
   assign l2_0_awvalid       = l2_0_awvalid_internal & gpu_port_rst_n;
   assign l2_0_awready_gated = l2_0_awready & gpu_port_rst_n;
   assign l2_0_wvalid        = l2_0_wvalid_internal & gpu_port_rst_n;
@@ -406,7 +415,7 @@ module bfe_top (
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
-    .cfg_rdata        (cfg_rdata)
+    .cfg_rdata        (window_rdata)
   );
 
   // L2 port 0, slices 0 to 2
