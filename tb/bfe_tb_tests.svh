@@ -804,6 +804,9 @@
     for (int raster = 0; raster < 6; raster++) begin
       int waited;
       bit done_seen;
+      bit slice_drained_seen;
+      logic [11:0] window;
+      logic [31:0] slice_value;
       $display("[%0t] render pass with tri%0d_ready held low", $time, raster);
       clear_pass(raster + 1, 1);
 
@@ -838,8 +841,10 @@
       wait_gpu(50);
       pass_request_end();
 
-      // poll STATUS while both beats wait at the pins
+      // poll STATUS and the slice's SLICE_STATUS while both beats wait at the pins
       done_seen = 0;
+      slice_drained_seen = 0;
+      window = 12'(256 * (raster + 1));
       for (int poll = 0; poll < 30 && !done_seen; poll++) begin
         reg_read(REG_STATUS, value);
         if (value[3] === 1'b1) begin
@@ -849,17 +854,26 @@
         end else if (value[2] !== 1'b1 || value[0] !== 1'b1) begin
           fail($sformatf("STATUS %h with beats held at tri%0d: expected ACTIVE and END_REQUESTED", value, raster));
         end
+        reg_read(window + SLICE_STATUS, slice_value);
+        if (slice_value[0] !== 1'b0 && expected_size(raster) != 0 && !slice_drained_seen) begin
+          slice_drained_seen = 1;
+          fail($sformatf("slice %0d SLICE_STATUS %h at read %0d: DRAINED while %0d beats of the pass wait at tri%0d",
+                         raster, slice_value, poll, expected_size(raster), raster));
+        end
       end
       if (!done_seen && value[8 + raster] !== 1'b0)
         fail($sformatf("STATUS %h: slice %0d drained while tri%0d holds its beats", value, raster, raster));
       if (expected_size(raster) != 2 || tri_valid[raster] !== 1'b1)
         fail($sformatf("tri%0d: %0d beats left and valid %b while ready was held low", raster, expected_size(raster),
                        tri_valid[raster]));
-      $display("[%0t] STATUS %h after 30 reads with tri%0d held", $time, value, raster);
+      $display("[%0t] STATUS %h and slice %0d SLICE_STATUS %h after 30 reads with tri%0d held", $time, value, raster,
+               slice_value, raster);
 
       // release the rasterizer, and both beats must come out before DONE
       ready_hold[raster] = 0;
       pass_wait_done(4000);
+      reg_expect(window + SLICE_STATUS, 32'h00000001, 32'h00000001,
+                 $sformatf("slice %0d SLICE_STATUS after DONE", raster));
       pass_check();
     end
   endtask
