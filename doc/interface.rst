@@ -62,11 +62,12 @@ A reset of the ``gpu_clk`` domain alone (``gpu_rst_n`` low) does this:
 A reset of the ``fabric_clk`` domain alone (``fabric_rst_n`` low) does this:
 
 - The AHB-Lite slave acts on the reset from the first ``fabric_clk`` edge after
-  ``fabric_rst_n`` falls. A transfer in its data phase at that edge ends with
-  the two-cycle ERROR response in the cycles after the first two edges of the
-  reset, and a write among them is done whole or not at all. From the third
-  edge on, while no transfer is addressed to the slave, ``ahb_hreadyout`` is
-  high and ``ahb_hresp`` is OKAY.
+  ``fabric_rst_n`` falls. A transfer still waiting in its data phase
+  (``ahb_hreadyout`` low) at that edge ends with the two-cycle ERROR response
+  in the cycles after the first two edges of the reset. A write among them is
+  done whole or not at all, so it may have taken effect although it ended with
+  ERROR. From the third edge on, while no transfer is addressed to the slave,
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 - A transfer whose address phase falls while the slave is in reset, including
   the two ``fabric_clk`` cycles of its synchronizer after ``fabric_rst_n``
   rises, ends with the two-cycle ERROR response. No such transfer has any
