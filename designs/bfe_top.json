@@ -77,10 +77,7 @@
       "+test=reset_both +verilator+rand+reset+2",
       "+test=pass_end",
       "+test=workload +seed=2",
-      "+test=render +seed=2",
-      "+test=done_after_beats",
-      "+test=reset_status +verilator+rand+reset+2",
-      "+test=reset_fabric_cut"
+      "+test=render +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

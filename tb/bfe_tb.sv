@@ -1356,6 +1356,15 @@ module bfe_tb;
 
   // ------------------------------------------------------------------
   // resets
+  // leave test mode and reset both domains before the next test of a run
+  task automatic fresh_start();
+    scan_mode = 0;
+    both_resets(40.0);
+    flush_after_reset();
+    wait_fabric(4);
+    $display("[%0t] both resets before the next test", $time);
+  endtask
+
   task automatic both_resets(real length_ns);
     gpu_rst_n = 0;
     fabric_rst_n = 0;
@@ -1418,7 +1427,7 @@ module bfe_tb;
     gpu_rst_n = 1;
     fabric_rst_n = 1;
     checks_on = 1;
-    if (test_name == "reset_status")
+    if (test_name == "reset_status" || test_name == "reset_both")
       status_after_power_up();
     else
       wait_fabric(4);
@@ -1431,9 +1440,21 @@ module bfe_tb;
       "binning": test_binning();
       "ahb": test_ahb();
       "reset_gpu": test_reset_gpu();
-      "reset_fabric": test_reset_fabric();
-      "reset_both": test_reset_both();
-      "pass_end": test_pass_end();
+      "reset_fabric": begin
+        test_reset_fabric();
+        fresh_start();
+        test_reset_fabric_cut();
+      end
+      "reset_both": begin
+        test_reset_both();
+        fresh_start();
+        test_reset_status();
+      end
+      "pass_end": begin
+        test_pass_end();
+        fresh_start();
+        test_done_after_beats();
+      end
       "done_after_beats": test_done_after_beats();
       "reset_status": test_reset_status();
       "reset_fabric_cut": test_reset_fabric_cut();

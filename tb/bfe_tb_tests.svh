@@ -910,6 +910,9 @@
     for (int edge_number = 1; edge_number <= 6 && okay_edge == 0; edge_number++) begin
       logic [31:0] value;
       int result;
+
+      // assert off a gpu_clk rising edge, where the closed-port monitor samples
+      @(negedge gpu_clk);
       gpu_rst_n = 0;
       if (both)
         fabric_rst_n = 0;

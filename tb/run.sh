@@ -39,9 +39,6 @@ runs=(
   "+test=pass_end"
   "+test=workload +seed=2"
   "+test=render +seed=2"
-  "+test=done_after_beats"
-  "+test=reset_status +verilator+rand+reset+2"
-  "+test=reset_fabric_cut"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
