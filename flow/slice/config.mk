@@ -13,6 +13,9 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 SLICE_UTILIZATION = 0.50
 SLICE_ASPECT = 1.5
 SLICE_CORE_MARGIN = 1.08
+# The core is frozen at its size at RTL freeze (4,303 sites by 287 row pairs), so that a later RTL
+# change keeps the slice's and the top's outline and pins. Utilization and aspect size it when empty.
+SLICE_CORE_SIZE = 232.362 154.98
 SLICE_PIN_LAYER = M5
 SLICE_PIN_EDGE = north
 SLICE_MACRO_HALO = 2.0

@@ -79,6 +79,22 @@ def plan_outline(survey):
     margin = setting("CORE_MARGIN")
     macro_area = sum(m["width"] * m["height"] for m in survey["macros"])
     logic_area = survey["cell_area"] + survey["scan_area"]
+
+    # keep a frozen core, so that an RTL change moves neither the outline nor the pins
+    frozen = os.environ.get("CORE_SIZE", "").split()
+    if frozen:
+        width = snap_up(float(frozen[0]), SITE_WIDTH)
+        height = snap_up(float(frozen[1]), 2 * ROW_HEIGHT)
+        if width < least_width(survey) or height < least_height(survey):
+            sys.exit(f"floorplan: frozen core {width:.3f} x {height:.3f} um cannot hold the memories")
+        return {
+            "logic_area": logic_area,
+            "macro_area": macro_area,
+            "core": [margin, margin, margin + width, margin + height],
+            "die": [0.0, 0.0, width + 2 * margin, height + 2 * margin],
+            "utilization": (logic_area + macro_area) / (width * height),
+        }
+
     core_area = (logic_area + macro_area) / utilization
     width = snap_up(math.sqrt(core_area * aspect), SITE_WIDTH)
     # widen a core too narrow for the memory row, at a lower utilization
