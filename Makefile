@@ -43,7 +43,7 @@ clean:
 # and the project's own checks read the final layouts. Every check runs even when an earlier one
 # fails, and the target fails if any did.
 signoff:
-	$(MAKE) slice top-gds THREADS=$(THREADS)
+	$(MAKE) slice top-gds top-abstract THREADS=$(THREADS)
 	$(MAKE) -k signoff-slice signoff-top signoff-own
 
 # Eight jobs: with twelve, the top's run ran out of memory on a 47 GB machine while its mutant

@@ -54,9 +54,9 @@ top_routed_env = $(top_corner_env) SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1
 TOP_CORNERS = flow/common/corners.tcl flow/top/paths.tcl flow/top/config.mk flow/top/place.sdc $(TOP_SDC)
 
 .PHONY: top top-synth top-floorplan top-place top-report top-early top-pictures top-check \
-	top-cts top-global-route top-route top-final top-gds top-route-pictures top-clocks
+	top-cts top-global-route top-route top-final top-gds top-abstract top-route-pictures top-clocks
 
-top: top-report top-pictures
+top: top-report top-pictures top-gds top-abstract
 
 # slice stand-in from the planned outline
 $(addprefix $(TOP_BUILD)/slice_estimate/bfe_slice,.lef _slow.lib _typical.lib _fast.lib) &: flow/top/slice_estimate.py rtl/bfe_slice.sv
@@ -175,6 +175,26 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS) flow/common/
 		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) --gds $(TOP_CELL_GDS) $(TOP_SLICE_GDS) \
 		--allow-empty '$(TOP_BLACK_BOXES)' --out $@ > $(TOP_LOGS)/6_gds.log 2>&1 \
 		|| (tail -20 $(TOP_LOGS)/6_gds.log; false)
+
+# block views from the final database, each corner in a session of its own
+TOP_VIEWS = $(TOP_BUILD)/abstract/bfe_top.lef $(foreach corner,slow fast,$(TOP_BUILD)/abstract/bfe_top_$(corner).lib)
+TOP_VIEW_LIBERTY_slow = $(TOP_LIBERTY_SLOW)
+TOP_VIEW_LIBERTY_fast = $(TOP_LIBERTY_FAST)
+
+top-abstract: $(TOP_VIEWS)
+
+$(TOP_BUILD)/abstract/views.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+$(TOP_BUILD)/abstract/bfe_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/abstract/views.sdc flow/common/abstract.tcl
+	$(call layout,flow/common/abstract.tcl,$(TOP_LOGS)/7_abstract_$*.log,$(top_layout_env) INPUT_DB=$< \
+		LIBERTY='$(TOP_VIEW_LIBERTY_$*)' SIGNOFF_ROLE=$* SIGNOFF_MODE=func SDC=$(TOP_BUILD)/abstract/views.sdc \
+		CLOCK_TREE_BUILT=1 SPEF=$(TOP_BUILD)/6_final.spef CORNER=$* VIEW=$@)
+
+$(TOP_BUILD)/abstract/bfe_top.lef: $(TOP_BUILD)/6_final.odb flow/common/abstract.tcl
+	$(call layout,flow/common/abstract.tcl,$(TOP_LOGS)/7_abstract_lef.log,$(top_layout_env) INPUT_DB=$< \
+		ABSTRACT=$@)
 
 # constraints and taps before routing
 top-early: $(TOP_BUILD)/3_3_place.odb
