@@ -87,24 +87,17 @@ def plan_outline(survey):
         height = snap_up(float(frozen[1]), 2 * ROW_HEIGHT)
         if width < least_width(survey) or height < least_height(survey):
             sys.exit(f"floorplan: frozen core {width:.3f} x {height:.3f} um cannot hold the memories")
-        return {
-            "logic_area": logic_area,
-            "macro_area": macro_area,
-            "core": [margin, margin, margin + width, margin + height],
-            "die": [0.0, 0.0, width + 2 * margin, height + 2 * margin],
-            "utilization": (logic_area + macro_area) / (width * height),
-        }
-
-    core_area = (logic_area + macro_area) / utilization
-    width = snap_up(math.sqrt(core_area * aspect), SITE_WIDTH)
-    # widen a core too narrow for the memory row, at a lower utilization
-    if width < least_width(survey):
-        print(f"floorplan: {width:.2f} um is too narrow for the memories, widened to {least_width(survey):.2f} um")
-        width = snap_up(least_width(survey), SITE_WIDTH)
-    height = snap_up(core_area / width, 2 * ROW_HEIGHT)
-    if height < least_height(survey):
-        print(f"floorplan: {height:.2f} um is too low for the memories, raised to {least_height(survey):.2f} um")
-        height = snap_up(least_height(survey), 2 * ROW_HEIGHT)
+    else:
+        core_area = (logic_area + macro_area) / utilization
+        width = snap_up(math.sqrt(core_area * aspect), SITE_WIDTH)
+        # widen a core too narrow for the memory row, at a lower utilization
+        if width < least_width(survey):
+            print(f"floorplan: {width:.2f} um is too narrow for the memories, widened to {least_width(survey):.2f} um")
+            width = snap_up(least_width(survey), SITE_WIDTH)
+        height = snap_up(core_area / width, 2 * ROW_HEIGHT)
+        if height < least_height(survey):
+            print(f"floorplan: {height:.2f} um is too low for the memories, raised to {least_height(survey):.2f} um")
+            height = snap_up(least_height(survey), 2 * ROW_HEIGHT)
     return {
         "logic_area": logic_area,
         "macro_area": macro_area,
