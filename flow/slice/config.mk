@@ -70,6 +70,7 @@ SLICE_MEMORY_STRIP = 2.0
 SLICE_MEMORY_STRIP_LAYERS = M2 M3 M4
 SLICE_MEMORY_STRIP_CLEARANCE = 1.0
 SLICE_ROUTE_TIME_LIMIT = 2400
-# The router may end a call early with markers left, and a further call goes on from its wires.
-SLICE_ROUTE_CALLS = 3
+# The router may end a call early with markers left, and a further call goes on from its wires, for
+# as long as each call leaves fewer markers.
+SLICE_ROUTE_CALLS = 6
 SLICE_FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
