@@ -40,6 +40,32 @@ foreach inst [$block getInsts] {
 }
 puts "global route: $closed strips beside memories closed on $::env(MEMORY_STRIP_LAYERS)"
 
+# take grid capacity off the top corners of the memories
+# Wires from the highest pins of a bank's pin edge leave over its top corner. The grid counted the
+# corners in full, and the router left shorts on M2 to M5 at the top corners of the inner banks.
+if {[setting MEMORY_CORNER_WINDOW] ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set window $::env(MEMORY_CORNER_WINDOW)
+  set corners 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp $::env(MEMORY_CORNER_MASTERS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [expr {double([$box yMax]) / $units}]
+    foreach x [list [$box xMin] [$box xMax]] {
+      set x [expr {double($x) / $units}]
+      set rect [list [expr {max($x - $window, double([$die xMin]) / $units)}] [expr {$top - $window}] \
+        [expr {min($x + $window, double([$die xMax]) / $units)}] [expr {min($top + $window, double([$die yMax]) / $units)}]]
+      foreach layer $::env(MEMORY_CORNER_LAYERS) {
+        set_global_routing_region_adjustment $rect -layer $layer -adjustment $::env(MEMORY_CORNER_ADJUSTMENT)
+      }
+      incr corners
+    }
+  }
+  puts "global route: capacity cut by $::env(MEMORY_CORNER_ADJUSTMENT) at $corners memory corners on $::env(MEMORY_CORNER_LAYERS)"
+}
+
 # route on the grid
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt

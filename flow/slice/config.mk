@@ -69,6 +69,11 @@ SLICE_ECO_HOLD_MARGIN = 0
 SLICE_MEMORY_STRIP = 2.0
 SLICE_MEMORY_STRIP_LAYERS = M2 M3 M4
 SLICE_MEMORY_STRIP_CLEARANCE = 1.0
+# Grid capacity within this distance (um) of the banks' top corners is cut by this share.
+SLICE_MEMORY_CORNER_MASTERS = fakeram_256x128
+SLICE_MEMORY_CORNER_WINDOW = 3.0
+SLICE_MEMORY_CORNER_LAYERS = M2 M3 M4 M5
+SLICE_MEMORY_CORNER_ADJUSTMENT = 0.3
 SLICE_ROUTE_TIME_LIMIT = 2400
 # The router may end a call early with markers left, and a further call goes on from its wires, for
 # as long as each call leaves fewer markers.
