@@ -38,7 +38,9 @@ TOP_SLICE_M6_STRAP = 0.576 0.096
 # placement
 TOP_ROUTING_LAYERS = M1-M7
 TOP_SIGNAL_LAYERS = M2-M7
-TOP_PLACE_DENSITY = 0.60
+# At 0.60 the timing-driven placement packed the spine's top rows under u_slice1 to a cell density
+# of 0.6 to 0.7, and the router could not close there. 0.50 closes in one call.
+TOP_PLACE_DENSITY = 0.50
 TOP_PORT_CELL_ROWS = 8
 
 # clock tree
