@@ -463,7 +463,9 @@ Slice
 The plan's first estimate of the slice outline was about 196 x 134 um (1.46)
 for about 24,000 cells. It is sized for 50% utilization at RTL freeze, counting
 memories and cells against the core area, and may reach 54% with the final
-drop. The outline is fixed from the cell area of the first synthesis.
+drop. The outline is fixed from the cell area of the first synthesis, and the
+flow keeps the core of RTL freeze (232.362 x 154.98 um) for every later
+revision.
 
 The first synthesis gave 41,692 cells (7,009 um2) with ``MISS_ENTRIES`` at 32
 and 39,528 cells with 24, so neither value comes near 24,000. The 160-slot
