@@ -12,7 +12,7 @@ import sys
 import time
 
 BUFFERS = re.compile(r"^(BUF|HB\d)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDFH")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
