@@ -558,6 +558,61 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc, lvs pass at both levels
      - 11,801 um2 of cells (top)
      - `top_signoff.rst`
+   * - slice-repair-1
+     - 207c5bb
+     - ``bfe_slice``
+     - repaired RTL to GDS and views on the frozen core; bank-corner capacity cut in global routing
+     - +53.7 (flow, SS)
+     - 0
+     - +10.4 (flow, FF)
+     - none
+     - 0 router markers
+     - 234.52 x 157.14 um, 53.1%
+     - `block_repairs.rst`
+   * - top-repair-1
+     - 207c5bb
+     - ``bfe_top``
+     - detailed route failed: 49,628 markers in the spine's top rows under ``u_slice1``, placement density 0.60
+     - +68.0 (flow, SS, global routes)
+     - 0
+     - 
+     - none
+     - 49,628 markers
+     - 728.73 x 458.73 um
+     - `block_repairs.rst`
+   * - top-repair-2
+     - ab96275
+     - ``bfe_top``
+     - to GDS and hand-off views at placement density 0.50 (0.45 left 28,646 markers)
+     - +40.2 (flow, SS)
+     - 0
+     - +9.8 (flow, FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `block_repairs.rst`
+   * - signoff-slice-5
+     - ab96275
+     - ``bfe_slice``
+     - whole sign-off with ``--record`` on slice-repair-1: SIGNOFF PASS, 28 groups
+     - +58.0 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - none
+     - drc, lvs pass
+     - 8,986 um2 of cells
+     - `block_repairs.rst`
+   * - signoff-top-11
+     - ab96275
+     - ``bfe_top``
+     - whole sign-off with ``--record`` on top-repair-2: electrical fails on one pin in the test modes at SS (344.9 ps on the fixed load of ``l2_1_arready``); drc, routing, clocks and five more groups had not reported when recorded
+     - +52.3 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - none
+     - lvs passes
+     - 728.73 x 458.73 um
+     - `block_repairs.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -1,18 +1,18 @@
 name,figure,value
 bfe_slice,bench_hit_latency_cycles,8
 bfe_slice,bench_triangles_per_cycle,0.813
-bfe_slice,cell_area_um2,8990.29
+bfe_slice,cell_area_um2,8985.97
 bfe_slice,core_area_um2,36011.5
 bfe_slice,die_area_um2,36852.8
 bfe_slice,excepted_endpoints,0
 bfe_slice,exceptions,2
-bfe_slice,hold_slack_ns,0.009164
+bfe_slice,hold_slack_ns,0.010288
 bfe_slice,period_ns,1.176
-bfe_slice,power_mw,70.2453
-bfe_slice,setup_slack_ns,0.064699
-bfe_slice,synth_cells,41679
+bfe_slice,power_mw,70.6279
+bfe_slice,setup_slack_ns,0.057971
+bfe_slice,synth_cells,41429
 bfe_slice,timed_endpoints,88668
-bfe_slice,wire_length_um,673453
+bfe_slice,wire_length_um,680831
 bfe_top,bench_hit_latency_cycles,8
 bfe_top,bench_triangles_per_cycle,0.813
 bfe_top,cell_area_um2,11800.5

@@ -1,0 +1,198 @@
+Block repairs
+=============
+
+Four faults of the base revision were mended together, so that the block is
+laid out once more: ``DONE`` rose while the last beats of a render pass still
+waited in the top's east-edge stage, the drained status read low in the first
+cycles after reset, an AHB-Lite transfer cut by a fabric reset ended with
+OKAY, and no make target wrote the top's hand-off views. The commit messages
+of ca12bb3, 1af4a93, a5eccae, 7fc7596, ba42e94 and 7236003 give each cause and
+its test.
+
+Bench
+-----
+
+Each new test fails on the base revision (5df4e20) and passes on the repaired
+RTL. The sign-off bench allows twelve runs, so the tests run inside existing
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test added
+     - On 5df4e20
+   * - ``pass_end``
+     - for each rasterizer, ``DONE``, ``STATUS.SLICE_DRAINED`` and
+       ``SLICE_STATUS.DRAINED`` stay 0 while both beats of the last tile wait
+       at ``triK`` with ready low
+     - ``STATUS 00003f0a: DONE while 2 beats of the pass wait at tri0``
+   * - ``reset_fabric``
+     - a master not reset with the slave; the fall of ``fabric_rst_n`` swept
+       over 64 points of a write's and a read's data phase; every cut transfer
+       ends with ERROR and a cut write leaves the old or new value
+     - ``transfer cut by fabric reset: hreadyout 1 hresp 0 after the first edge``
+   * - ``reset_both``
+     - ``STATUS`` at the first answered edge after power-up, after 40 gpu
+       resets and 20 resets of both, release swept over a ``fabric_clk``
+       period; every OKAY read is 0x00003F00
+     - with only the AHB-Lite repair applied: ``STATUS 00000000 at edge 3``
+       in 20 trials
+
+The scheduler's reset value of its drained copy is not visible at the ports
+alone: the earliest capture of ``STATUS`` after a reset is two ``gpu_clk``
+edges after the release, when the slices' idle flags already reach it. The
+test fails on the idle flags' reset values.
+
+Outline
+-------
+
+The first layout of the repaired RTL (41,442 cells, 6,986.5 um2) had a slice
+core two sites narrower, because the floorplan sized it from the synthesized
+area on every build. The slice became 234.414 um wide and the top's die
+727.758 um. The core is now frozen at its size at RTL freeze, 232.362 x
+154.98 um, so the slice stays 234.522 x 157.14 um and the top 728.73 x 458.73
+um with the same pins.
+
+Slice routing
+-------------
+
+On the frozen core the route stage's three calls left 435, 91 and 25 router
+markers, and the routed repair ended with 27: shorts on M2 to M5 at the top
+corners of banks 1 and 2, where wires from the highest pins of a pin edge
+leave over the corner. Cell density in the rows above the banks is 0.3 to 0.6,
+below the 0.6 to 0.8 farther up, so the wires and not the cells crowd there.
+Taking the wires off every net of the cells within 3 um of each marker (565
+nets) and routing them again left 76 and then 35 markers, and was dropped.
+
+More detailed-route calls while the count falls (six instead of three) took
+the 25 markers to 20, where they stayed. The markers come from the global
+route counting the corners at full capacity, so the slice's global route now
+cuts the grid capacity within 3 um of each bank's top corner by 30% on M2 to
+M5. Trials from the same clock-tree database, judged at global route and at
+the first detailed-route call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacity cut
+     - Setup after the global-route repair, SS
+     - Markers after the first call
+   * - none
+     - +24.0 ps
+     - 435 (25 after three calls, 20 after six)
+   * - every memory corner (26), 4 um, 50%
+     - -119.6 ps
+     - 0
+   * - the banks' 8 corners, 4 um, 50%
+     - -41.6 ps
+     - 0
+   * - the banks' 8 corners, 3 um, 30% (kept)
+     - -18.8 ps
+     - 0
+
+The routed repair of the kept layout (slice-repair-1) ends with no marker after
+its two rounds, at setup +53.7 ps and hold +25.8 ps at SS, and hold +10.4 ps
+at FF, in the flow's own timing of the extracted wires.
+
+Top routing
+-----------
+
+The top built against that slice (top-repair-1) did not route: the first
+detailed-route call left 49,637 markers and the second stopped at 49,628.
+They lie in the spine's top 20 um under u_slice1 (y 280 to 300 um, x 250 to
+400 um), between the north slices' pin edge, the fixed L2 input loads and the
+read-return splitters, mostly shorts on M6, M4 and M2. The timing-driven
+placement had packed those rows to a cell density of 0.6 to 0.7, against 0.3
+to 0.5 in the first layout of the repaired RTL, which routed with no marker.
+Two placements from the same synthesis ran side by side. At a placement
+density of 0.45 the same band still left 28,646 markers after the first call,
+at a cell density of about 0.45 there, so density alone does not explain it.
+At 0.50 the route closed in one call with no marker (top-repair-2), and the
+routed repair ends at setup +40.2 ps (SS) and hold +9.8 ps (FF) in the flow's
+timing. The top now places at 0.50. What else makes that band hard to route
+was not found.
+
+Hand-off views
+--------------
+
+``make -j 3 top-abstract`` wrote the top's LEF abstract (728.73 x 458.73 um,
+4,166 pins) and its slow and fast Liberty views from top-repair-2 in 10
+seconds, each corner in a session of its own. ``tri0_valid`` leaves the clock
+pin after 817 ps in the slow view and 498 ps in the fast one. The 24.5 minutes
+given in the commit that added the target were the whole command, which also
+laid out the top again from synthesis on, because the design description that
+the synthesis reads had changed since (the bench's run list); the views
+themselves took seconds.
+
+Sign-off
+--------
+
+signoff-slice-5 is the whole slice run with ``--record`` on slice-repair-1:
+SIGNOFF PASS, 28 groups.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 799 s
+   PASS  drc          3 of 3 items passed, 1434 s
+   PASS  routing      6 of 6 items passed, 1453 s
+   PASS  mutants      2 of 2 items passed, 1768 s
+         survivors 3, 10, 19, 22 (all); 90, 91, 92 (control)
+   SIGNOFF PASS bfe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +58.0 ps at func SS and hold +10.3 ps at FF, IR drop 0.80%, routed
+utilization 53.1%, mutants 26 of 30 and 17 of 20.
+
+signoff-top-11 is the whole top run with ``--record`` on top-repair-2, with
+``flow/common/proofs_first.sh`` beside it. The kernel ended one mutant proof
+(20.9 GB); another ran into the 45 minute limit. When this record was written
+it had run for two hours and the drc, routing, clocks, exceptions,
+constrained, sdc, levels and goals groups had not reported.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3375 s
+         survivors 0, 16, 28 (all); 106 (control)
+   PASS  ir           2 of 2 items passed, 5747 s
+   PASS  lvs          7 of 7 items passed, 6168 s
+   FAIL  electrical   17 of 19 items passed, 6434 s
+         fail slew/shift/SS: 1 pins over; worst rebuffer20511/A 0.3449 ns (at most 0.32)
+         fail slew/capture/SS: 1 pins over; worst rebuffer20511/A 0.3449 ns (at most 0.32)
+   PASS  slack        57 of 57 items passed, 6435 s
+
+Setup is +52.3 ps at func SS and hold +9.8 ps at FF, IR drop 0.84% (VDD) and
+0.83% (VSS). The pin over the slew limit is the fixed load of the input port
+``l2_1_arready`` at (481.5, 297.5) um, under the east edge of ``u_slice1``.
+In the test modes the port is driven by the tester's BUFx2. Its wire holds
+37.8 fF, against 31.4 fF for the next L2 input, because the router took it down
+from the north edge with 14 jogs between M7 and M6. The flow's repairs leave
+the fixed L2 loads and their nets alone. The item stands in
+``signoff/pending``.
+
+Own checks
+----------
+
+All pass on the final layouts (make targets as in the README):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, six mode and corner runs on signoff-top-11's parasitics
+     - pass; func SS setup +11.5 ps, FF hold +9.8 ps
+   * - Clock-tree slew
+     - slice 55.4 ps slow, 50.1 typical; top ``gpu_clk`` 43.4 and 35.4,
+       ``fabric_clk`` 38.6 and 26.9
+   * - Scan shift
+     - 8 slice chains and 16 top chains; ``scan_en`` reaches all 13,604 and
+       14,542 scan flops
+   * - Four-state reset
+     - slice 10 and top 42 control outputs known after reset
+   * - Floorplan targets on the final layouts
+     - 0 failures; SLVT share slice 4.5%, top 13.9%
+
+The scan shift check first failed on the slice: its trace of ``scan_en``
+stopped at a CKINVDCx16 cell that the repairs put on the tree, and read 160
+flops as missed while the shift simulation passed. It now passes through
+clock inverters, and still fails when the enable of one flop is tied low.
