@@ -72,9 +72,7 @@ parasitics), clock-tree slew at both levels, scan shift through all 8 slice and
 `runs/`:
 
 - The top's slew on `l2_1_arready` in the test modes (above). The flow's
-  repair leaves the fixed L2 input loads and their nets alone, and its own
-  timing does not see this pin over the limit.
-
+  repairs leave the fixed L2 input loads and their nets alone.
 - The top's whole sign-off run needs more than the machine's 47 GB while its
   mutant proofs run (one proof reached 37 GB). With
   `flow/common/proofs_first.sh` running beside it, which puts the proof
