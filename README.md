@@ -94,6 +94,7 @@ parasitics), clock-tree slew at both levels, scan shift through all 8 slice and
 - `make signoff` has not run as one command since the repair; its parts ran
   one by one (`runs/block_repairs.rst`). CI has run `make check` in 45 to 67
   minutes, above the 20-minute aim; most of it is the top's mutant draw.
+
 ## Building
 
 You need the installed EDA tools described in `tools/README.rst` (synthesis,
