@@ -166,8 +166,15 @@ Setup is +52.3 ps at func SS and hold +9.8 ps at FF, IR drop 0.84% (VDD) and
 In the test modes the port is driven by the tester's BUFx2. Its wire holds
 37.8 fF, against 31.4 fF for the next L2 input, because the router took it down
 from the north edge with 14 jogs between M7 and M6. The flow's repairs leave
-the fixed L2 loads and their nets alone. The item stands in
+the fixed L2 loads and their nets alone, and they time the ports with the
+functional driver (BUFx4), not the tester's. The item stands in
 ``signoff/pending``.
+
+Two trials on a copy of the routed database (5_4_fix), outside the flow, took
+the net's wires off and routed it alone again. Without a layer rule the router
+made 60 segments (25 on M6, 8 on M7); held to M7 it still stepped between
+tracks on M6 at nine places. Neither was extracted or judged, and neither is
+in the flow.
 
 Own checks
 ----------
