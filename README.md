@@ -92,7 +92,7 @@ parasitics), clock-tree slew at both levels, scan shift through all 8 slice and
   survivors 3, 10, 19 and 22; 17 of 20 in control logic, survivors 90, 91 and
   92, in signoff-slice-5).
 - `make signoff` has not run as one command since the repair; its parts ran
-  one by one (`runs/block_repairs.rst`). CI has run `make check` in 45 to 67
+  one by one (`runs/block_repairs.rst`). CI has run `make check` in 43 to 67
   minutes, above the 20-minute aim; most of it is the top's mutant draw.
 
 ## Building
