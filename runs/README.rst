@@ -605,13 +605,13 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
    * - signoff-top-11
      - ab96275
      - ``bfe_top``
-     - whole sign-off with ``--record`` on top-repair-2: electrical fails on one pin in the test modes at SS (344.9 ps on the fixed load of ``l2_1_arready``); drc, routing, clocks and five more groups had not reported when recorded
+     - whole sign-off with ``--record`` on top-repair-2, 3 h 3 min: SIGNOFF FAIL, 28 groups pass, electrical fails on one pin in the test modes at SS (344.9 ps on the fixed load of ``l2_1_arready``)
      - +52.3 (sign-off, SS)
      - 0
      - +9.8 (sign-off, FF)
      - none
-     - lvs passes
-     - 728.73 x 458.73 um
+     - drc, lvs pass
+     - 11,924 um2 of cells
      - `block_repairs.rst`
 
 `landing_check.rst` records the landing check and each of the project's own

@@ -145,9 +145,8 @@ utilization 53.1%, mutants 26 of 30 and 17 of 20.
 
 signoff-top-11 is the whole top run with ``--record`` on top-repair-2, with
 ``flow/common/proofs_first.sh`` beside it. The kernel ended one mutant proof
-(20.9 GB); another ran into the 45 minute limit. When this record was written
-it had run for two hours and the drc, routing, clocks, exceptions,
-constrained, sdc, levels and goals groups had not reported.
+(20.9 GB); another ran into the 45 minute limit. It ended after 3 hours 3
+minutes with SIGNOFF FAIL: 28 groups pass and electrical fails.
 
 .. code-block:: text
 
@@ -159,9 +158,16 @@ constrained, sdc, levels and goals groups had not reported.
          fail slew/shift/SS: 1 pins over; worst rebuffer20511/A 0.3449 ns (at most 0.32)
          fail slew/capture/SS: 1 pins over; worst rebuffer20511/A 0.3449 ns (at most 0.32)
    PASS  slack        57 of 57 items passed, 6435 s
+   PASS  clocks       24 of 24 items passed, 10195 s
+   PASS  drc          3 of 3 items passed, 10306 s
+   PASS  routing      6 of 6 items passed, 10998 s
+   SIGNOFF FAIL bfe_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup is +52.3 ps at func SS and hold +9.8 ps at FF, IR drop 0.84% (VDD) and
-0.83% (VSS). The pin over the slew limit is the fixed load of the input port
+0.83% (VSS), port skew 18.2 ps, 11,924 um2 of cells. ``signoff/pending`` was
+written after the run had started, so the run did not read it and its verdict
+is FAIL rather than OPEN. Its ``--record`` renewed the top's rows of
+``runs/signoff.csv``. The pin over the slew limit is the fixed load of the input port
 ``l2_1_arready`` at (481.5, 297.5) um, under the east edge of ``u_slice1``.
 In the test modes the port is driven by the tester's BUFx2. Its wire holds
 37.8 fF, against 31.4 fF for the next L2 input, because the router took it down

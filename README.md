@@ -30,10 +30,10 @@ typical-only timing views and are estimates.
 | Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north (L2 on every fourth M7 track, 172 to 557 um), 124 south | top-repair-2 |
 | Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80%; top 0.84% VDD, 0.83% VSS | signoff-slice-5, signoff-top-11 |
 | Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 55.4 ps slow, 50.1 typical; top `gpu_clk` 43.4 ps slow, 35.4 typical, `fabric_clk` 38.6 slow, 26.9 typical (worst tree pin) | slice-repair-1, top-repair-2 |
-| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | not reported when this was written (the clocks group of signoff-top-11 was still running) | signoff-top-11 |
-| Cells | slice about 24,000, top about 14,000 | slice 41,429, top 41,624 at synthesis | signoff-slice-5, signoff-top-11 |
+| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 18.2 ps | signoff-top-11 |
+| Cells | slice about 24,000, top about 14,000 | slice 41,429, top 41,618 at synthesis | signoff-slice-5, signoff-top-11 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make` writes all of them; the top's LEF abstract and its slow and fast Liberty views come from `make top-abstract` | top-repair-2 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off, electrical fails on one pin (below) | signoff-slice-5, signoff-top-11 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 28 groups pass and electrical fails on one pin (below) | signoff-slice-5, signoff-top-11 |
 
 ## What is closed and what is open
 
@@ -53,12 +53,13 @@ slice passes the whole sign-off run (signoff-slice-5, SIGNOFF PASS), with
 mutants, coverage, gatesim, equivalence, crossings, slack in every mode at
 both corners, clocks, DRC, LVS by tracing and IR drop. The top (top-repair-2)
 is routed with no router marker, and its hand-off views are written. Its whole
-sign-off run signoff-top-11 (started 10:33, still running on DRC when this was
-written) has passed lock, size, structure, design, equivalence, bench, rtl,
-coverage, gatesim, placement, grid, mutants (27 of 30 and 19 of 20 caught),
-power, crossings, IR drop, LVS by tracing, macros, parasitics, slack in every
-mode and corner (setup +52.3 ps at func SS, hold +9.8 ps at FF) and corners.
-It fails electrical on one pin: in the test modes at SS the tester's BUFx2
+sign-off run signoff-top-11 ended SIGNOFF FAIL: lock, size, structure, design,
+equivalence, bench, rtl, coverage, gatesim, placement, grid, mutants (27 of 30
+and 19 of 20 caught), power, crossings, IR drop, LVS by tracing, macros,
+parasitics, slack in every mode and corner (setup +52.3 ps at func SS, hold
++9.8 ps at FF), corners, exceptions, clocks (port skew 18.2 ps against 58.8),
+constrained, sdc, DRC, routing, levels and goals pass. It fails electrical on
+one pin: in the test modes at SS the tester's BUFx2
 drives the input port `l2_1_arready` into a wire of 37.8 fF, which the router
 took down to its fixed load with 14 jogs between M7 and M6, and the load's
 input sees 344.9 ps against the 320 ps limit. The next L2 input holds 31.4 fF.
