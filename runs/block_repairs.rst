@@ -171,16 +171,16 @@ is FAIL rather than OPEN. Its ``--record`` renewed the top's rows of
 ``l2_1_arready`` at (481.5, 297.5) um, under the east edge of ``u_slice1``.
 In the test modes the port is driven by the tester's BUFx2. Its wire holds
 37.8 fF, against 31.4 fF for the next L2 input, because the router took it down
-from the north edge with 14 jogs between M7 and M6. The flow's repairs leave
+from the north edge in 12 pieces on M7 joined by 13 steps on M6 and two on M5. The flow's repairs leave
 the fixed L2 loads and their nets alone, and they time the ports with the
 functional driver (BUFx4), not the tester's. The item stands in
 ``signoff/pending``.
 
 Two trials on a copy of the routed database (5_4_fix), outside the flow, took
-the net's wires off and routed it alone again. Without a layer rule the router
-made 60 segments (25 on M6, 8 on M7); held to M7 it still stepped between
-tracks on M6 at nine places. Neither was extracted or judged, and neither is
-in the flow.
+the net's wires off and routed it alone again. Neither removed the steps:
+without a layer rule the route came out with more pieces on M6 than before,
+and held to M7 it still stepped on M6 between nine M7 pieces. Neither was
+extracted or judged, and neither is in the flow.
 
 Own checks
 ----------

@@ -61,7 +61,7 @@ parasitics, slack in every mode and corner (setup +52.3 ps at func SS, hold
 constrained, sdc, DRC, routing, levels and goals pass. It fails electrical on
 one pin: in the test modes at SS the tester's BUFx2
 drives the input port `l2_1_arready` into a wire of 37.8 fF, which the router
-took down to its fixed load with 14 jogs between M7 and M6, and the load's
+took down to its fixed load in 12 pieces on M7 joined by 13 steps on M6 and two on M5, and the load's
 input sees 344.9 ps against the 320 ps limit. The next L2 input holds 31.4 fF.
 The top is therefore not signed off at this commit. The project's own checks
 pass on the final layouts: flat timing across the hierarchy in every mode and
