@@ -156,10 +156,26 @@ $(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 		ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) ECO_ROUNDS=1 ECO_REPAIRS=upsize \
 		ECO_STAGE=5_4_fix ECO_MARKERS=5_3_eco_drc.rpt)
 
+# L2 inputs that the tester's driver takes near the slew limit in the test modes: each one gets a
+# repeater in the nearest top row, within TOP_PORT_WIRE_REACH um of its pin sideways and
+# TOP_PORT_WIRE_DEPTH um of the north edge (flow/top/port_wires.tcl). The margin is the routed
+# repair's: the flow's extraction read l2_1_arready at 322.1 ps on top-repair-2, sign-off 344.9 ps.
+TOP_PORT_WIRE_MODE ?= shift
+TOP_PORT_WIRE_MARGIN ?= 15
+TOP_PORT_WIRE_REACH ?= 4
+TOP_PORT_WIRE_DEPTH ?= 6
+TOP_PORT_REPEATER ?= BUFx4f_ASAP7_75t_L
+
+$(TOP_BUILD)/5_5_ports.odb: $(TOP_BUILD)/5_4_fix.odb flow/top/port_wires.tcl flow/common/markers.tcl $(TOP_CORNERS)
+	$(call layout,flow/top/port_wires.tcl,$(TOP_LOGS)/5_5_ports.log,$(top_routed_env) INPUT_DB=$< \
+		SIGNOFF_MODE=$(TOP_PORT_WIRE_MODE) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_CALLS=$(TOP_ROUTE_CALLS) \
+		PORT_WIRE_LIMIT=$(TOP_ECO_SLEW_LIMIT) PORT_WIRE_MARGIN=$(TOP_PORT_WIRE_MARGIN) \
+		PORT_WIRE_REACH=$(TOP_PORT_WIRE_REACH) PORT_WIRE_DEPTH=$(TOP_PORT_WIRE_DEPTH) PORT_REPEATER=$(TOP_PORT_REPEATER))
+
 # fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_fix.odb flow/common/finish.tcl $(TOP_CORNERS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_ports.odb flow/common/finish.tcl $(TOP_CORNERS)
 	$(call layout,flow/common/finish.tcl,$(TOP_LOGS)/6_final.log,$(top_routed_env) INPUT_DB=$< \
 		FILL_CELLS='$(TOP_FILL_CELLS)')
 
