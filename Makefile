@@ -69,6 +69,8 @@ runs-pictures: slice-pictures top-pictures top-route-pictures
 	convert $(TOP_BUILD)/pictures/place.png -resize 1200x runs/pictures/top_place.png
 	convert $(TOP_BUILD)/pictures/floorplan.png -resize 1000x runs/pictures/top_floorplan.png
 	convert $(TOP_BUILD)/pictures/route.png -resize 1200x runs/pictures/top_route.png
+	convert $(TOP_BUILD)/pictures/port_repeater.svg runs/pictures/top_port_repeater.png
+	convert $(TOP_BUILD)/pictures/port_repeater_top.svg runs/pictures/top_port_repeater_top.png
 	convert $(TOP_BUILD)/pictures/clock.png -resize 1000x runs/pictures/top_clock.png
 
 # placed slice gate: constraints in every mode, macros and supplies

@@ -219,7 +219,7 @@ top-early: $(TOP_BUILD)/3_3_place.odb
 # layout pictures
 top-pictures: $(TOP_BUILD)/pictures/floorplan.png $(TOP_BUILD)/pictures/place.png
 top-route-pictures: $(TOP_BUILD)/pictures/cts.png $(TOP_BUILD)/pictures/clock.png $(TOP_BUILD)/pictures/global_route.png \
-	$(TOP_BUILD)/pictures/route.png
+	$(TOP_BUILD)/pictures/route.png $(TOP_BUILD)/pictures/port_repeater.svg $(TOP_BUILD)/pictures/port_repeater_top.svg
 
 top_picture = @echo "picture: $@"; mkdir -p $(dir $@) $(TOP_LOGS) && \
 	env $(top_layout_env) PICTURE_DEF=$(<:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -242,6 +242,17 @@ $(TOP_BUILD)/pictures/global_route.png: $(TOP_BUILD)/5_1_global_route.odb flow/c
 
 $(TOP_BUILD)/pictures/route.png: $(TOP_BUILD)/6_final.odb flow/common/picture.tcl
 	$(top_picture)
+
+# the nets into and out of the L2 input repeaters of 5_5_ports: the whole way down to the loads (the
+# y axis at a tenth of the x axis' scale), and the top 4.5 um at one scale
+top_repeater_picture = @echo "picture: $@"; mkdir -p $(dir $@) && python3 scripts/net_picture.py \
+	--def $(TOP_BUILD)/6_final.def --lef $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) --cells 'port_repeater*' --out $@
+
+$(TOP_BUILD)/pictures/port_repeater.svg: $(TOP_BUILD)/6_final.odb scripts/net_picture.py
+	$(top_repeater_picture) --margin 2 --xscale 60 --yscale 6
+
+$(TOP_BUILD)/pictures/port_repeater_top.svg: $(TOP_BUILD)/6_final.odb scripts/net_picture.py
+	$(top_repeater_picture) --margin 1 --height 4.5 --xscale 100 --yscale 100
 
 # floorplan targets
 TOP_CHECK_STAGE ?= 3_3_place
