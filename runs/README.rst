@@ -613,10 +613,36 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc, lvs pass
      - 11,924 um2 of cells
      - `block_repairs.rst`
+   * - top-repair-3
+     - 49f2dd9
+     - ``bfe_top``
+     - top-repair-2 with the stage ``5_5_ports``: a BUFx4f in the channel's top row in front of ``l2_1_arready``, 2.77 um from its pin
+     - +40.2 (flow, SS)
+     - 0
+     - +9.8 (flow, FF)
+     - none
+     - 0 router markers
+     - 728.73 x 458.73 um
+     - `block_repairs.rst`
+   * - signoff-top-12
+     - 49f2dd9
+     - ``bfe_top``
+     - whole sign-off on top-repair-3, 2 h 15 min: SIGNOFF PASS, 30 groups; record passes against signoff-top-11's rows
+     - +52.3 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - none
+     - drc, lvs pass
+     - 11,924 um2 of cells
+     - `block_repairs.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.
 
 The pictures in ``pictures/`` come from ``make slice-pictures`` and ``make
 top-pictures`` (OpenROAD's ``save_image`` on the placed DEF), reduced with
-ImageMagick's ``convert -resize`` by ``make runs-pictures``.
+ImageMagick's ``convert -resize`` by ``make runs-pictures``. The pictures of
+single nets (``top_port_repeater*.png``, ``top_l2_1_arready_before.png``) are
+drawn from the DEF by ``scripts/net_picture.py`` and converted by ImageMagick;
+``block_repairs.rst`` gives the command of the one drawn from an earlier
+layout.

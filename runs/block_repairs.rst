@@ -182,17 +182,118 @@ without a layer rule the route came out with more pieces on M6 than before,
 and held to M7 it still stepped on M6 between nine M7 pieces. Neither was
 extracted or judged, and neither is in the flow.
 
+L2 input repeater
+-----------------
+
+The routed top now ends with a stage of its own, ``5_5_ports``
+(``flow/top/port_wires.tcl``, commit 49f2dd9). It reads the routed top in shift
+mode, times all 564 L2 inputs at the slow corner on the flow's extraction, with
+the tester's BUFx2 on each port, and puts a BUFx4f in the nearest top row in
+front of each input that comes within 15% of the 320 ps limit (272 ps or more).
+At the north edge only the channels between the slices have rows, so the
+repeater stands in a channel's mouth; the stage fails if no row lies within
+4 um of the pin sideways and 6 um of the north edge, and each of the two
+guards was seen to stop it (a reach of 1 um, a depth of 2.5 um). The margin is
+the routed repair's: the flow's extraction reads these long port wires lower
+than the sign-off command does (``l2_1_arready`` at 322.1 ps against 344.9 ps
+on top-repair-2).
+
+Trials on a copy of top-repair-2's routed database, each from its 5_4_fix
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``l2_1_arready``, flow's extraction, shift SS
+     - Taken
+   * - as routed
+     - 322.1 ps (sign-off 344.9 ps)
+     - 
+   * - rule of double spacing on the net, the wires of every other net on M7
+       within 0.2 um of its pin's track taken off (61 nets), all routed again
+     - 338.4 ps: the router took the net down the channel east of ``u_slice1``
+       on M3
+     - no
+   * - repeater in the nearest top row
+     - the port drives about 2 fF; slowest L2 input 260.0 ps
+       (``l2_1_rdata[142]``, untouched)
+     - yes
+
+top-repair-3 is top-repair-2 with that stage (commit 49f2dd9). The stage picks
+``l2_1_arready`` alone and puts ``port_repeater71540`` at (484.110, 456.030)
+um, 2.77 um east of the pin, in the top rows of the channel between
+``u_slice1`` and ``u_slice2``. The two changed nets route with no marker in 7
+seconds of detailed routing, the stage takes 21 seconds, and ``6_final``'s
+timing in the flow is unchanged (setup +40.2 ps at SS, hold +9.8 ps at FF).
+The repeater drives the wire that the port drove before, on the same route.
+
+.. image:: pictures/top_l2_1_arready_before.png
+   :width: 45%
+.. image:: pictures/top_port_repeater.png
+   :width: 45%
+
+The pictures come from ``scripts/net_picture.py``, x at 60 and y at 6 pixels a
+micron: on the left the net as top-repair-2 routed it, drawn from its
+``5_4_fix.def`` with
+
+.. code-block:: text
+
+   python3 scripts/net_picture.py --def build/top/5_4_fix.def --lef CELL_LEFS SLICE_LEF \
+     --net l2_1_arready --out before.svg --margin 2 --xscale 60 --yscale 6 \
+     --title "top-repair-2 (commit ab96275), stage 5_4_fix: before the repeater"
+
+and on the right the nets into and out of the repeater on top-repair-3
+(``make build/top/pictures/port_repeater.svg``). ``top_port_repeater_top.png``
+shows the top 4.5 um of the same at one scale.
+
+On signoff-top-12's SS parasitics, a timing run of the project's own with the
+shift-mode constraints reads ``l2_1_rdata[142]`` as the slowest L2 input at
+296.8 ps, and no L2 input at 300 ps or more; with the func-mode constraints the
+worst path from ``l2_1_arready`` has 98.9 ps of setup slack at SS, against
+107.1 ps on signoff-top-11's parasitics before the repeater. The commit
+message of 49f2dd9 gives a gain of 3.8 ps there; that compared the flow's
+parasitics after with the sign-off command's before, and is wrong.
+
+signoff-top-12 is the whole top run (``make signoff-top``, 8 jobs) on
+top-repair-3, with ``signoff/pending`` empty and
+``flow/common/proofs_first.sh`` beside it. The kernel ended two mutant proofs
+(13.2 and 30.9 GB), so the survivors were not tried for equivalence. It ended
+after 2 hours 15 minutes with SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1347 s
+   PASS  lvs          7 of 7 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 4880 s
+   PASS  electrical   19 of 19 items passed, 4916 s
+   PASS  slack        57 of 57 items passed, 4918 s
+   PASS  ir           2 of 2 items passed, 5212 s
+   PASS  clocks       24 of 24 items passed, 7599 s
+   PASS  routing      6 of 6 items passed, 8107 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are signoff-top-11's but for the one cell: setup +52.3 ps at func
+SS, hold +9.8 ps at FF, IR drop 0.84%, port skew 18.2 ps, 86,549 placed cells
+(one more) and 11,923.6 um2 of cells (0.1 um2 more); mutants 27 of 30 and 19
+of 20, survivors 0, 16, 28 and 106 as before. It ran without ``--record``:
+its record group compares it with signoff-top-11's rows of
+``runs/signoff.csv`` and passes, and those rows stay.
+
 Own checks
 ----------
 
-All pass on the final layouts (make targets as in the README):
+All pass on the final layouts, slice-repair-1 and top-repair-3 (make targets
+as in the README); the top's were run again on top-repair-3, flat timing on
+signoff-top-12's parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - Flat timing, six mode and corner runs on signoff-top-11's parasitics
+   * - Flat timing, six mode and corner runs on signoff-top-12's parasitics
      - pass; func SS setup +11.5 ps, FF hold +9.8 ps
    * - Clock-tree slew
      - slice 55.4 ps slow, 50.1 typical; top ``gpu_clk`` 43.4 and 35.4,

@@ -11,29 +11,31 @@ of the hardened partition `bfe_slice`.
 
 ## Targets and results
 
-The figures are from the layout of the repaired RTL at commit ab96275 (runs
-slice-repair-1 and top-repair-2 in `runs/block_repairs.rst`) and its sign-off
-runs signoff-slice-5 and signoff-top-11. Layout figures rest on the memories'
+The figures are from the layout of the repaired RTL at commit 49f2dd9 (runs
+slice-repair-1 and top-repair-3 in `runs/block_repairs.rst`) and its sign-off
+runs signoff-slice-5 and signoff-top-12. The slice is as laid out and signed
+off at commit ab96275; 49f2dd9 adds one stage to the top's flow. Layout
+figures rest on the memories'
 typical-only timing views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +58.0 ps (SS), hold +10.3 ps (FF), every mode, in the sign-off command's timing. Top: setup +52.3 ps (func SS), hold +9.8 ps (FF), every mode and corner, in the sign-off command's timing; flat timing across the hierarchy +11.5 ps (func SS) and +9.8 ps (FF) | signoff-slice-5, signoff-top-11 |
+| Clock `gpu_clk`, SS 0.63 V 100 C | 850 MHz (1.176 ns) | Slice: setup +58.0 ps (SS), hold +10.3 ps (FF), every mode, in the sign-off command's timing. Top: setup +52.3 ps (func SS), hold +9.8 ps (FF), every mode and corner, in the sign-off command's timing; flat timing across the hierarchy +11.5 ps (func SS) and +9.8 ps (FF) | signoff-slice-5, signoff-top-12 |
 | Hit latency | at most 9 cycles | 8 cycles (one in the top's east-edge stage) | bench |
 | Triangles a cycle, strip-heavy workload, lowest slice | at least 0.8 | 0.813 sustained | bench |
-| SLVT share of cells | at most 25% | slice 4.5%, top 13.9% (final layouts) | floorplan targets on slice-repair-1 and top-repair-2 |
+| SLVT share of cells | at most 25% | slice 4.5%, top 13.9% (final layouts) | floorplan targets on slice-repair-1 and top-repair-3 |
 | Slice outline and utilization | about 3:2, 50% at RTL freeze | 234.52 x 157.14 um (1.49), core frozen at its RTL-freeze size; 49.9% planned, 51.8% placed, 53.1% routed | slice-repair-1, signoff-slice-5 |
 | Slice routing layers | M1 to M5 | M1 to M5 | signoff-slice-5 |
-| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-repair-2 |
-| Channels between slices | at most 12 um | 10.42 um | top-repair-2 |
-| Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-repair-2 |
-| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north (L2 on every fourth M7 track, 172 to 557 um), 124 south | top-repair-2 |
-| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80%; top 0.84% VDD, 0.83% VSS | signoff-slice-5, signoff-top-11 |
-| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 55.4 ps slow, 50.1 typical; top `gpu_clk` 43.4 ps slow, 35.4 typical, `fabric_clk` 38.6 slow, 26.9 typical (worst tree pin) | slice-repair-1, top-repair-2 |
-| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 18.2 ps | signoff-top-11 |
-| Cells | slice about 24,000, top about 14,000 | slice 41,429, top 41,618 at synthesis | signoff-slice-5, signoff-top-11 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make` writes all of them; the top's LEF abstract and its slow and fast Liberty views come from `make top-abstract` | top-repair-2 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 28 groups pass and electrical fails on one pin (below) | signoff-slice-5, signoff-top-11 |
+| Top outline and layers | about 3:2, M1 to M7 | 728.73 x 458.73 um (1.59), M1 to M7 | top-repair-3 |
+| Channels between slices | at most 12 um | 10.42 um | top-repair-3 |
+| Keep-out | 35 x 35 um plus 3 um halo at 40% of the width, mid-height; no cells, no M1 to M4 | blockages at (270.99, 208.87) to (311.99, 249.87) um, no cell, row or M1 to M4 supply wire inside | top-repair-3 |
+| Pin edges | vertex west, triangles east, L2 north, AHB-Lite and scan south | 324 west, 2,322 east, 1,396 north (L2 on every fourth M7 track, 172 to 557 um), 124 south | top-repair-3 |
+| Static IR drop | 2.5% a rail (slice 1.0%, top 1.5%) | slice 0.80%; top 0.84% | signoff-slice-5, signoff-top-12 |
+| Clock-tree slew | 60 ps (typical; the project also holds it at slow) | slice 55.4 ps slow, 50.1 typical; top `gpu_clk` 43.4 ps slow, 35.4 typical, `fabric_clk` 38.6 slow, 26.9 typical (worst tree pin) | slice-repair-1, top-repair-3 |
+| Port skew of the top's clock | 5% of the period (58.8 ps), the sign-off command's limit | 18.2 ps | signoff-top-12 |
+| Cells | slice about 24,000, top about 14,000 | slice 41,429, top 41,618 at synthesis | signoff-slice-5, signoff-top-12 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make` writes all of them; the top's LEF abstract and its slow and fast Liberty views come from `make top-abstract` | top-repair-3 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS | signoff-slice-5, signoff-top-12 |
 
 ## What is closed and what is open
 
@@ -48,32 +50,34 @@ for each RTL fault that fails on the base and passes now
 patch of its own: every repair is a scripted flow stage that runs again on a
 new layout, so nothing of the base's layout is kept apart.
 
-Both levels are built from synthesis to GDS and views by `make`. The routed
-slice passes the whole sign-off run (signoff-slice-5, SIGNOFF PASS), with
-mutants, coverage, gatesim, equivalence, crossings, slack in every mode at
-both corners, clocks, DRC, LVS by tracing and IR drop. The top (top-repair-2)
-is routed with no router marker, and its hand-off views are written. Its whole
-sign-off run signoff-top-11 ended SIGNOFF FAIL: lock, size, structure, design,
-equivalence, bench, rtl, coverage, gatesim, placement, grid, mutants (27 of 30
-and 19 of 20 caught), power, crossings, IR drop, LVS by tracing, macros,
-parasitics, slack in every mode and corner (setup +52.3 ps at func SS, hold
-+9.8 ps at FF), corners, exceptions, clocks (port skew 18.2 ps against 58.8),
-constrained, sdc, DRC, routing, levels and goals pass. It fails electrical on
-one pin: in the test modes at SS the tester's BUFx2
-drives the input port `l2_1_arready` into a wire of 37.8 fF, which the router
-took down to its fixed load in 12 pieces on M7 joined by 13 steps on M6 and two on M5, and the load's
-input sees 344.9 ps against the 320 ps limit. The next L2 input holds 31.4 fF.
-The top is therefore not signed off at this commit. The project's own checks
-pass on the final layouts: flat timing across the hierarchy in every mode and
-corner (func SS setup +11.5 ps, FF hold +9.8 ps, on signoff-top-11's
-parasitics), clock-tree slew at both levels, scan shift through all 8 slice and
-16 top chains, four-state reset at both levels and the floorplan targets.
+Both levels are built from synthesis to GDS and views by `make`, and both
+pass their whole sign-off runs. The routed slice (slice-repair-1) passes
+signoff-slice-5, SIGNOFF PASS, with mutants, coverage, gatesim, equivalence,
+crossings, slack in every mode at both corners, clocks, DRC, LVS by tracing and
+IR drop. The routed top (top-repair-3) passes signoff-top-12, SIGNOFF PASS
+with 30 groups: slack in every mode and corner (setup +52.3 ps at func SS, hold
++9.8 ps at FF), electrical, clocks (port skew 18.2 ps against 58.8), DRC, LVS
+by tracing, IR drop, routing, levels, mutants (27 of 30 and 19 of 20 caught)
+and record among them. Its hand-off views are written. The top's last flow
+stage puts a repeater in a channel's top row in front of each L2 input that the
+tester's BUFx2 drives near the slew limit in the test modes; on this layout
+that is `l2_1_arready` alone, whose 160 um wire had read 344.9 ps against 320
+ps in signoff-top-11. The project's own checks pass on the final layouts: flat
+timing across the hierarchy in every mode and corner (func SS setup +11.5 ps,
+FF hold +9.8 ps, on signoff-top-12's parasitics), clock-tree slew at both
+levels, scan shift through all 8 slice and 16 top chains, four-state reset at
+both levels and the floorplan targets.
 
-`signoff/pending` lists the top's electrical item. Open, with their figures in
-`runs/`:
+`signoff/pending` is empty. Open, with their figures in `runs/`:
 
-- The top's slew on `l2_1_arready` in the test modes (above). The flow's
-  repairs leave the fixed L2 input loads and their nets alone.
+- The L2 inputs' slew in the test modes has little margin where no channel
+  is near: the repeater stage can only serve an input within 4 um of a
+  channel's top rows, and fails the build if one farther away comes within
+  15% of the limit. On signoff-top-12's parasitics the slowest L2 input,
+  `l2_1_rdata[142]` over `u_slice2`, reads 296.8 ps against 320 in a timing
+  run of the project's own. On top-repair-2 the flow's extraction read the
+  five slowest L2 inputs 7 to 16% lower than the sign-off command's
+  parasitics did.
 - The top's whole sign-off run needs more than the machine's 47 GB while its
   mutant proofs run (one proof reached 37 GB). With
   `flow/common/proofs_first.sh` running beside it, which puts the proof
