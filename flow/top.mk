@@ -159,7 +159,7 @@ $(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/eco.tcl flow/comm
 # L2 inputs that the tester's driver takes near the slew limit in the test modes: each one gets a
 # repeater in the nearest top row, within TOP_PORT_WIRE_REACH um of its pin sideways and
 # TOP_PORT_WIRE_DEPTH um of the north edge (flow/top/port_wires.tcl). The margin is the routed
-# repair's: the flow's extraction read l2_1_arready at 322.1 ps on top-repair-2, sign-off 344.9 ps.
+# repair's, since the flow's extraction reads these wires lower than the sign-off command does.
 TOP_PORT_WIRE_MODE ?= shift
 TOP_PORT_WIRE_MARGIN ?= 15
 TOP_PORT_WIRE_REACH ?= 4

@@ -1,21 +1,19 @@
 # Repeaters for the slow L2 inputs on the routed top
 #
-# In the test modes the tester's BUFx2 drives every L2 input, and an input whose pin stands over a
-# slice runs from the north edge, where no row lies, down to its fixed load in the spine's top rows
-# (port_cells.tcl), some 160 um on M7. The routed repairs time the func mode, whose driver is a
-# BUFx4, and hold these nets, so they neither see nor mend such a wire. On top-repair-2 one of them
-# (l2_1_arready) ran down a column of other nets' M7 wires in 12 pieces joined by steps on M6, and
-# held 37.8 fF: its load's input read 344.9 ps against the 320 ps limit at SS. Routing the net
-# alone again kept the steps; under a rule of double spacing, with the other wires cleared from its
-# track, the router took it down the channel beside the slice on M3 and it read slower still.
+# In the test modes the tester's BUFx2 drives every L2 input. An input whose pin stands over a slice
+# runs from the north edge, where no row lies, down to its fixed load in the spine's top rows
+# (port_cells.tcl), some 160 um on M7, and the router may take it down in pieces joined by steps on
+# M6, between neighbours on the next tracks. The routed repairs time the func mode, whose driver is
+# a BUFx4, and hold these nets, so they neither see nor mend such a wire, and routing the net again
+# does not take the steps out (runs/block_repairs.rst).
 #
 # This stage reads the design in the test mode PORT_WIRE_MODE and times every L2 input at the slow
 # corner on the extracted wires. Each one whose load pin comes within PORT_WIRE_MARGIN percent of
 # the limit gets a repeater (PORT_REPEATER) in the nearest top row, which at the north edge only a
 # channel has, so that the tester drives only the few microns from the pin to it and the repeater
-# drives the long wire to the load. The repeater must stand within PORT_WIRE_REACH um of the pin, sideways, and
-# within PORT_WIRE_DEPTH um of the north edge, or the stage fails. The stage times the L2 inputs
-# again on the new wires and writes both listings to the reports.
+# drives the long wire to the load. The repeater must stand within PORT_WIRE_REACH um of the pin,
+# sideways, and within PORT_WIRE_DEPTH um of the north edge, or the stage fails. The stage times
+# the L2 inputs again on the new wires and writes both listings to the reports.
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/markers.tcl
 source $::env(LAYOUT_HOOKS)
