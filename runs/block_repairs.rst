@@ -227,6 +227,10 @@ um, 2.77 um east of the pin, in the top rows of the channel between
 seconds of detailed routing, the stage takes 21 seconds, and ``6_final``'s
 timing in the flow is unchanged (setup +40.2 ps at SS, hold +9.8 ps at FF).
 The repeater drives the wire that the port drove before, on the same route.
+Commit 4a0747f changes only the stage's comments; the top built again from it
+gives the same files (``flow/common/same_inputs.py``: 43 of signoff-top-12's
+44 inputs equal, and the GDS equal record by record apart from its time
+stamps).
 
 .. image:: pictures/top_l2_1_arready_before.png
    :width: 45%

@@ -14,8 +14,8 @@ of the hardened partition `bfe_slice`.
 The figures are from the layout of the repaired RTL at commit 49f2dd9 (runs
 slice-repair-1 and top-repair-3 in `runs/block_repairs.rst`) and its sign-off
 runs signoff-slice-5 and signoff-top-12. The slice is as laid out and signed
-off at commit ab96275; 49f2dd9 adds one stage to the top's flow. Layout
-figures rest on the memories'
+off at commit ab96275; 49f2dd9 adds one stage to the top's flow, and later
+commits build the same files. Layout figures rest on the memories'
 typical-only timing views and are estimates.
 
 | Target | Specification | Measured | Run |
