@@ -251,8 +251,9 @@ and on the right the nets into and out of the repeater on top-repair-3
 (``make build/top/pictures/port_repeater.svg``). ``top_port_repeater_top.png``
 shows the top 4.5 um of the same at one scale.
 
-On signoff-top-12's SS parasitics, a timing run of the project's own with the
-shift-mode constraints reads ``l2_1_rdata[142]`` as the slowest L2 input at
+On signoff-top-12's SS parasitics, a timing run outside the flow (the
+router's timer with the slow libraries and the shift-mode constraints, from a
+script that is not in the tree) reads ``l2_1_rdata[142]`` as the slowest L2 input at
 296.8 ps, and no L2 input at 300 ps or more; with the func-mode constraints the
 worst path from ``l2_1_arready`` has 98.9 ps of setup slack at SS, against
 107.1 ps on signoff-top-11's parasitics before the repeater. The commit

@@ -75,7 +75,7 @@ both levels and the floorplan targets.
   channel's top rows, and fails the build if one farther away comes within
   15% of the limit. On signoff-top-12's parasitics the slowest L2 input,
   `l2_1_rdata[142]` over `u_slice2`, reads 296.8 ps against 320 in a timing
-  run of the project's own. On top-repair-2 the flow's extraction read the
+  run outside the flow (`runs/block_repairs.rst`). On top-repair-2 the flow's extraction read the
   five slowest L2 inputs 7 to 16% lower than the sign-off command's
   parasitics did.
 - The top's whole sign-off run needs more than the machine's 47 GB while its
