@@ -44,16 +44,6 @@ def lef_sizes(paths):
     return sizes
 
 
-def statements(lines):
-    """Join DEF lines into statements that end with ';'."""
-    text = []
-    for line in lines:
-        text.append(line.strip())
-        if line.rstrip().endswith(";"):
-            yield " ".join(text)
-            text = []
-
-
 def read_def(path, nets, cells):
     """Units, die, the chosen nets' connections and wires, and every placement and port."""
     units = None
