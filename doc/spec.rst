@@ -594,6 +594,8 @@ it is measured:
 - The other indices fall on lines first touched earlier in the pass, chosen at
   random among them. Each slice's indices lie in four chunks, 256 lines, which
   its cache holds all at once.
+- Each lane offers its three rasterizers' packets so that each is given
+  indices at the same rate.
 - The L2 model answers 60 to 120 cycles after the address, out of order
   between IDs.
 

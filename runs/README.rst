@@ -635,6 +635,17 @@ by 1.5, so every slack here is an estimate. Placement runs use ideal clocks.
      - drc, lvs pass
      - 11,924 um2 of cells
      - `block_repairs.rst`
+   * - workload-order-1
+     - 6426d99
+     - ``bfe_top``
+     - RTL bench, workload run on 64 cases in each of two lane orders
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_and_mutants.rst`
 
 `landing_check.rst` records the landing check and each of the project's own
 checks failing on a bad input.

@@ -109,3 +109,58 @@ mutant runs at commit 6f10556 left the same survivors as at 39709f6 (0, 15,
 mutant's run logs: 26 of 30 and 18 of 20. The sign-off command's final step,
 which tries survivors for differences that no output uses, was stopped after
 41 minutes, so that run has no verdict line.
+
+Lane order of the workload
+--------------------------
+
+The workload's figure depends on the order in which each lane offers the
+packets of its three rasterizers. A lane is taken in order, and each slice
+holds at most four packets ahead. When the lane's next packet is for a slice
+whose record queue is full, the lane waits and its other two slices get
+nothing. The workload case has been generated from the start with the packets
+ordered so that each rasterizer is given indices at the same rate (the next
+packet goes to the rasterizer that has been given the fewest indices so far).
+The workload list in the specification's Throughput section did not state this
+order, and it now does.
+
+Run workload-order-1 measured both orders on the bench of commit 6426d99. The
+workload case was generated with case seeds 1 to 64 in each order, by a short
+script outside the tree that calls the case generator's own functions and
+takes ``interleave`` (one packet for each rasterizer in turn) in place of
+``interleave_by_indices``. Seed 1 in the index order gives the committed case
+byte for byte. Each case ran once as the bench's workload run, with bench seed
+1 and a 1.176 ns clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane order
+     - Cases
+     - Lowest slice, worst case
+     - Lowest slice, best case
+     - Lowest slice, mean
+     - Cases below 0.8
+   * - One packet for each rasterizer in turn
+     - 64
+     - 0.798
+     - 0.815
+     - 0.809
+     - 1
+   * - Each rasterizer given indices at the same rate
+     - 64
+     - 0.809
+     - 0.819
+     - 0.813
+     - 0
+
+All 128 runs passed their checks. In the case below 0.8 (seed 7), the same
+packets gave slice 2 these rates:
+
+.. code-block:: text
+
+   one packet each in turn:
+   slice 2: 3633 triangles in 4550 cycles from the first triangle, 0.798 a cycle
+   indices at the same rate:
+   slice 2: 3633 triangles in 4458 cycles from the first triangle, 0.815 a cycle
+
+Other bench seeds, which draw other L2 latencies, were not run on these cases.
